@@ -1,0 +1,249 @@
+Ussela-PNT design review record
+===============================
+
+The plan was reviewed against the requirements before any design work, by
+reviewers who had no part in it. Each finding below gives the failing case,
+its severity, the fix that the specification took and the test or run that
+covers it. A second reading of the plan raised four more cases (S1 to S4),
+which are handled the same way. Bench runs are named by their ``+test``
+argument. A run named here that does not pass yet is listed in the project's
+pending file with its figure.
+
+Ordinary operation
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The side correlations hold the CPE tap times the pilots' lag product.
+       With one two-tone cluster and no phase noise the side taps pinned at
+       their limit and EVM fell to -9 dB.
+     - High
+     - The correlator sums the pilot lag product C and the counts N0 and N1,
+       and the tracker subtracts z0 C before the filter (specification,
+       sections Accumulation and Observations).
+     - Model tests ``no_noise_side_taps`` and ``ici_beats_cpe_only``, bench
+       run ``no_noise``
+   * - R2
+     - Reading a word once per eight tones delays tone 7 by about 14 cycles.
+     - High
+     - The word holding tone k+1 is read in every drain cycle and captured in
+       the next.
+     - RTL assertion on the read-to-port latency, active in every bench run
+       with ``out_ready`` high
+   * - R3
+     - The workload could not measure its figures at the ports and never
+       drained its last symbol.
+     - Medium
+     - Both figures are measured at the ports. The workload runs one slot and
+       two symbols, the last a burst end.
+     - Bench run ``workload``
+   * - R4
+     - With aligned symbols the third buffer is never used.
+     - Medium
+     - Even symbols at the start and odd symbols at the end of their period.
+     - Bench run ``early_late``
+   * - R5
+     - A third lane drains no faster.
+     - Medium
+     - L is 1 or 2, chosen at the first synthesis.
+     - ``drain_cycles`` of the workload and the cell count in the run record
+       that chose L
+   * - R6
+     - A cluster ending on tone 1,583 enters the total a cycle after the last
+       tone.
+     - Low
+     - Totals are captured after the last beat has left the correlator
+       pipeline, and the tracker starts from that event.
+     - Bench run ``band_edge``
+
+Limits, errors and mode changes
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R7
+     - A core reset after the core acknowledged let ``csr_ack`` rise with
+       cleared data and ran the access twice.
+     - High
+     - The reg_clk front end owns the handshake. The core's read data
+       register is not reset, and the core reset's minimum length lets an
+       acknowledged access finish (interface specification, section Around a
+       reset).
+     - Bench run ``core_reset``
+   * - R8
+     - A register reset alone could lose or double an access.
+     - High
+     - ``reg_rst_n`` also resets the host's register master, and the front end
+       takes no request until the core's acknowledge has fallen.
+     - Bench run ``reg_reset``
+   * - R9
+     - One tap set cannot serve a burst end or a long stall.
+     - High
+     - A two-entry tap queue tagged with the buffer. The deriver waits while it
+       is full.
+     - Bench runs ``workload`` (burst end) and ``stalls`` (7,000-cycle stall)
+   * - R10
+     - A slot could start in the middle of a configuration update.
+     - Medium
+     - Staging and active banks, a commit register, status of pending and
+       settled, and per-stage copies.
+     - Bench run ``registers``
+   * - R11
+     - Tap history reads could tear or mix slots.
+     - High
+     - Half bit per symbol, explicit half in the address, 64-bit holding
+       register, valid flags and slot counts in flip-flops.
+     - Bench run ``registers``
+   * - R12
+     - Malformed input had no outcome.
+     - Medium
+     - ``in_index`` is the only position source, and the interface
+       specification gives one outcome per malformed case.
+     - Bench run ``malformed``
+   * - R13
+     - A read in flight at a stall returns unknown data.
+     - Medium
+     - The read-to-port pipeline holds as a whole and the read is issued again.
+     - Bench run ``stalls``
+   * - R14
+     - Lane valid flags behind a closed clock gate survived a core reset.
+     - Medium
+     - Reset forces every clock gate open, and ``in_ready`` rises after every
+       reset stage has released.
+     - Bench run ``core_reset`` (reset in mid drain, then a clean case)
+   * - R15
+     - Reciprocals of zero.
+     - Medium
+     - The reciprocal of zero is that of one, absent observations have zero
+       gain, and the noise registers reset to non-zero values.
+     - Bench run ``zero_clusters``, model test ``reciprocal``
+   * - R16
+     - Saturation was unreachable with 16 clusters.
+     - Medium
+     - Up to 128 clusters from first start, spacing and count.
+     - Bench run ``saturation``
+   * - R17
+     - Leaving scan shift could leave a runt clock and a toggling
+       ``scan_out``.
+     - Medium
+     - Both resets are asserted after ``test_mode`` falls, and ``scan_out`` is
+       held low outside test mode.
+     - The project's scan shift simulation through every chain, followed by a
+       functional symbol
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R18
+     - The clock insertion cap of 350 ps had no derivation.
+     - High
+     - A buffered feed toward the sinks' centroid, the tree below it on
+       upper-metal estimates, leaf-level gates, planned at 320 ps.
+     - The project's insertion and skew script at each corner on the routed
+       tree
+   * - R19
+     - An early SRAM clock against the skew limit.
+     - High
+     - Skew counts SRAM clock pins, the offset is 20 to 40 ps at the slow
+       corner, and the north row is mirrored.
+     - The insertion and skew script, and sign-off hold at the fast corner
+   * - R20
+     - Region sizes did not follow the cell distribution.
+     - High
+     - A portrait outline of about 198 by 227 um and a narrower west region.
+     - The first placement's density map in its run record
+   * - R21
+     - Macro power and the corner of the drop analysis.
+     - Medium
+     - The slow corner and 3% in the limits, gated SRAM clocks, and a grid
+       derived in the specification.
+     - Sign-off power and drop checks
+   * - R22
+     - The accumulator adder mapped to a ripple chain.
+     - Medium
+     - A hand-written parallel-prefix adder, SLVT allowed on the loop.
+     - The loop's worst slack, reported at every stage and at sign-off
+   * - R23
+     - The lane was larger than planned and a one-stage multiply missed
+       timing.
+     - Medium
+     - Pipelined multipliers, L chosen from the real count.
+     - The first synthesis's count and the lanes' placed timing
+   * - R24
+     - Scan shift across the clock mux.
+     - Medium
+     - A lockup latch where a chain crosses between the trees, and hold repair
+       in shift mode.
+     - Sign-off hold in ``shift`` at the fast corner, and the scan shift
+       simulation
+   * - R25
+     - The SLVT limit was only reported.
+     - Low
+     - The flow keeps SLVT out of repair except on named paths and fails a
+       stage above 28%.
+     - The SLVT share script after every sizing stage
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Stages that load their copy late could take a mixture of a committed
+       set and one that the host is already writing.
+     - High
+     - Stages load from an active bank, not from the staging registers. A
+       load into the active bank waits until the last stage has taken the
+       previous one (``settled``).
+     - Bench run ``registers``
+   * - S2
+     - A core reset just after the core acknowledged a read could pass cleared
+       read data to the host with a valid ``csr_ack``.
+     - High
+     - The core's read data register has no reset, an access that the core
+       acknowledged completes, and the core reset's minimum length outlasts
+       the front end's request.
+     - Bench run ``core_reset``
+   * - S3
+     - Tap history from before a core reset could pass as current.
+     - High
+     - A written mask for each half and TRP, cleared by reset and when a new
+       slot takes the half, readable in HISTORY_MASK.
+     - Bench run ``registers``
+   * - S4
+     - Smoothing across a slot boundary had two conflicting noise settings.
+     - Medium
+     - The prediction into a symbol uses that symbol's slot settings, and the
+       one predicted variance serves both the update and the smoothing.
+     - Case ``registers`` changes the process noise at the boundary

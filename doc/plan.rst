@@ -1,0 +1,413 @@
+Ussela-PNT specification
+========================
+
+Ussela-PNT removes phase noise from the two equalized layers that the MIMO
+detector of an FR2 handset modem delivers, one layer for each transmission
+point (TRP). For every OFDM symbol it correlates each layer's PTRS clusters,
+tracks the common phase error (CPE) tap and the two adjacent ICI taps of each
+TRP with a Kalman filter, smooths them with a lag of one symbol, and then
+de-rotates and deconvolves every tone of the delayed symbol. The block is
+hardened as one flat ASAP7 macro, ``ussela_pnt``, closed at 1.0 GHz. The modem
+carries two instances, one for each 200 MHz component carrier.
+
+This document is the specification. The ports, the registers and everything
+seen at the boundary are given in the interface specification. The unit
+boundaries inside the block are given in the microarchitecture notes. The
+Python reference model implements the section Numerics exactly, and the RTL
+must match it bit for bit.
+
+Normal operation
+----------------
+
+A symbol holds 1,584 tones per layer, with tone indices 0 to 1,583 at 120 kHz
+spacing. Tones arrive in order, one tone of each layer per beat, at up to one
+beat per cycle, and a symbol arrives once every 8,920 cycles. The first tone of
+a symbol carries ``in_sym_first``, and the first tone of the first symbol of a
+slot carries ``in_slot_first`` as well. A slot normally holds 14 symbols.
+
+The ingress writer packs eight tones into a 256-bit word, so a symbol fills
+words 0 to 197 of a 256-word buffer. Each layer rotates through three
+single-port buffers. While symbol n+2 is written into one, symbol n+1 waits for
+its taps in the second and symbol n is drained through the equalizer from the
+third. Both layers always use the buffer of the same number. The buffer number
+and the symbol's status travel with the symbol from unit to unit as a tag.
+
+The cluster correlator sees each tone as it enters. When the last tone of
+symbol n+1 has passed through it, its per-symbol totals are final. The Kalman
+tracker of each TRP then updates its filter with symbol n+1 and smooths symbol
+n. The tap deriver turns the smoothed taps of symbol n into one de-rotation tap
+and two cancellation taps per TRP and puts them, tagged with the buffer, into a
+two-entry tap queue. The equalizer takes the entry when it starts that buffer,
+and applies the taps to every tone of symbol n. The taps for symbol n are in
+the queue within 1,000 cycles of the last tone of symbol n+1.
+
+The tracker runs continuously across slots. The first symbol after a core
+reset, or after a symbol marked with ``in_burst_end``, restarts each filter
+from its own observation. A burst-end symbol is equalized with its filtered
+taps, because no later symbol smooths it. At a burst end two tap sets are
+derived together, the smoothed taps of the symbol before it and the filtered
+taps of the burst-end symbol itself, and the queue holds both.
+
+Timing budget of one symbol
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================================================  ==================
+Step                                                   Cycles, at most
+=====================================================  ==================
+Last tone through ingress and correlator, totals final 12
+Tracker update and smoothing, both TRPs in parallel    400
+Tap deriver, both TRPs                                 150
+Queue to first read of the buffer                      4
+Drain at L = 2 (one lane per layer)                    1,584 + 12
+Drain at L = 1 (one lane for both layers)              3,168 + 12
+=====================================================  ==================
+
+From the last input tone of symbol n+1 to the last output beat of symbol n
+the block therefore needs about 2,200 cycles at L = 2 and about 3,800 at
+L = 1, well inside the 8,920-cycle symbol period. The workload figure
+``drain_cycles`` measures this time at the ports, and the figure
+``ingress_stall_cycles`` counts the cycles in which ``in_valid`` is high and
+``in_ready`` low. Both are taken over the workload run described in the
+section Verification.
+
+Numerics
+--------
+
+All values are two's complement integers unless called unsigned. A value
+``Qm.f`` has ``f`` fraction bits. The following operators are used
+throughout, in the model and in the RTL.
+
+``rnd(x, s)``
+    For ``s > 0``, ``floor((x + 2^(s-1)) / 2^s)``, which rounds half up for
+    negative values too (``rnd(-3, 1) = -1``, ``rnd(-5, 1) = -2``). For
+    ``s = 0`` it is ``x``, and for ``s < 0`` it is ``x * 2^(-s)``.
+
+``sat(x, w)``
+    ``x`` clamped to ``[-2^(w-1), 2^(w-1) - 1]``.
+
+``usat(x, w)``
+    ``x`` clamped to ``[0, 2^w - 1]``.
+
+Every narrowing is ``sat(rnd(...))`` or ``usat(rnd(...))`` to its output
+width, in that order. Complex products are formed exactly, with
+``(a + jb)(c + jd) = (ac - bd) + j(ad + bc)``, before any rounding.
+
+Tones
+~~~~~
+
+A tone is 32 bits, with I in bits 31:16 and Q in bits 15:0, each a signed
+16-bit integer. Tone values are in units of one LSB, which the rest of this
+section calls tone units.
+
+Pilot sequence
+~~~~~~~~~~~~~~
+
+Each layer has its own 31-bit pilot seed register. At the first tone of every
+symbol the layer's generator state is loaded with
+
+``state = (seed XOR (symbol << 26)) AND 0x7FFFFFFF``, or 1 where that is 0,
+
+where ``symbol`` is the symbol's number within its slot (0 to 15). One step
+of the generator outputs ``b = state[0]`` and then sets
+``state = (state >> 1) | ((state[0] XOR state[3]) << 30)``. This is the
+sequence ``c(n + 31) = c(n + 3) XOR c(n)``. The generator takes two steps for
+every in-cluster tone, in tone order: the first bit gives ``sI`` and the
+second ``sQ``, and the pilot is ``p = (1 - 2 sI) + j (1 - 2 sQ)``. Tones
+outside the clusters do not step the generator.
+
+Clusters
+~~~~~~~~
+
+Each layer has its own cluster settings: first start ``F`` (0 to 2,047),
+spacing ``S`` (0 to 2,047), count ``N`` (0 to 255, values above 128 act as
+128) and length ``Lc`` (0 to 15, values below 2 act as 2 and above 8 act as 8).
+Cluster ``c`` for ``c = 0 .. N-1`` starts at tone ``F + c S`` and covers
+``Lc`` tones. The rules below decide every case, overlapping settings
+included.
+
+- A cluster starts at tone ``k`` when ``k`` equals the next start position
+  and fewer than ``N`` clusters have started in the symbol. The next start
+  position is then advanced by ``S``. The first next start position of a
+  symbol is ``F``.
+- A cluster ends after ``Lc`` tones, at the last tone of the symbol, or
+  where the next cluster starts, whichever comes first. A new start
+  therefore cuts an earlier cluster short when ``S < Lc``.
+- With ``S = 0`` only one cluster starts, because the position never recurs.
+- A start position beyond the symbol's last tone starts nothing.
+
+For every in-cluster tone ``k`` the correlator forms three terms from the
+received tone ``r(k)`` and the pilots. Because ``p`` has components of
+plus or minus one, each product is a sum or difference of I and Q and needs
+no multiplier.
+
+- ``T0(k) = r(k) conj(p(k))``, always.
+- ``Tp(k) = r(k) conj(p(k-1))``, when tone ``k-1`` is in the same cluster,
+  else 0.
+- ``Tm(k) = r(k) conj(p(k+1))``, when tone ``k+1`` is in the same cluster,
+  else 0.
+
+Each component of a term lies within plus or minus 2^16 and is held as an
+18-bit value.
+
+The pilot lag product ``L(k) = p(k) conj(p(k-1))`` is formed for every tone
+``k`` whose previous tone is in the same cluster. Its components are -2, 0 or
+2.
+
+Accumulation
+~~~~~~~~~~~~
+
+The accumulation has two levels. The cluster accumulator of each term and
+component is one 26-bit register. On the first tone of a cluster it loads the
+term, and on every later tone of the cluster it takes ``sat(acc + term, 26)``.
+In the cycle after a cluster's last tone the cluster sum is added into the
+per-symbol total as ``total = sat(total + acc, 26)``. Totals start at zero
+for each symbol. Saturation of the cluster level cannot occur with legal
+lengths, but it is built and stated so that the loop is exactly the one that
+closes in one cycle.
+
+Per symbol and layer the correlator also counts ``N0``, the number of
+in-cluster tones (11 bits), and ``N1``, the number of in-cluster tones whose
+previous tone is in the same cluster (10 bits, at most 896), and sums the
+pilot lag products into ``C``, a complex value with 12-bit components.
+
+When the symbol's last tone has left the correlator pipeline, the totals
+``A0``, ``Ap``, ``Am``, ``C``, ``N0`` and ``N1`` are final and go to the
+tracker with the symbol's tag. The next symbol's first cluster can start in
+the cycle after.
+
+Reciprocal
+~~~~~~~~~~
+
+The unit ``reciprocal`` takes an unsigned 32-bit ``d`` and returns a mantissa
+``y`` (unsigned Q1.16, 17 bits) and an exponent ``e`` (0 to 31) with
+``1/d`` approximately ``y 2^(-16-e)``.
+
+1. A ``d`` of 0 is taken as 1, so the reciprocal of zero equals that of
+   one (``y = 65532, e = 0``).
+2. ``e`` is the position of the leading one of ``d``. The normalized
+   mantissa is ``u = d << (23 - e)`` for ``e <= 23`` and
+   ``u = d >> (e - 23)`` otherwise, a 24-bit value in ``[2^23, 2^24)``. The
+   right shift truncates.
+3. The seed comes from a 64-entry table indexed by ``i = u[22:17]``:
+   ``y0 = floor((2^24 + 129 + 2i) / (2 (129 + 2i)))``, which is 2^23 divided
+   by ``(129 + 2i)``, rounded half up.
+4. One Newton step: ``t = rnd(u y0, 23)``, ``y1 = rnd(y0 (2^17 - t), 16)``,
+   and ``y = usat(y1, 17)`` limited to at most 65536.
+
+The relative error is at most 7.3e-5 (about 2^-13.7) over every 24-bit
+mantissa, largest just above a table boundary such as ``d = 2^k``. The same unit
+serves the count divisions, the Kalman gains and the tap deriver.
+
+Observations
+~~~~~~~~~~~~
+
+Taps and states are complex values with 24-bit components in Q16.8 tone units.
+From the totals of one symbol, the tracker of a TRP forms three observations.
+Here ``(y0n, e0n)`` is the reciprocal of ``N0`` and ``(y1n, e1n)`` that of
+``N1``.
+
+- ``z0 = sat(rnd(A0 y0n, 9 + e0n), 24)`` for each component. This is
+  ``A0 / (2 N0)`` in Q16.8.
+- ``zp = sat(rnd((Ap 2^8 - z0 C) y1n, 17 + e1n), 24)``, the complex product
+  ``z0 C`` formed exactly.
+- ``zm = sat(rnd((Am 2^8 - z0 conj(C)) y1n, 17 + e1n), 24)``.
+
+The subtraction removes the CPE tap's share of the side correlations, which
+is as large as the ICI itself (see the design review record, finding R1).
+The CPE observation is present when ``N0 > 0``, and the side observations
+when ``N1 > 0``. An absent observation still has the value that the formulas
+give (zero), but its gain is forced to zero.
+
+Kalman filter and smoothing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the three taps of a TRP is a random walk with its own process noise
+``Q`` and observation noise ``R`` (24-bit unsigned, in squared tone units).
+The variance ``P`` of a tap is 24-bit unsigned in squared tone units. The
+state ``x`` is complex, Q16.8. For symbol ``n`` and each tap, with ``x`` and
+``P`` the filtered values of symbol ``n-1``:
+
+1. Predict: ``Pp = usat(P + Q, 24)``, and the predicted state is ``x``.
+2. Gain: ``(ys, es) = reciprocal(Pp + R)`` and
+   ``K = min(rnd(Pp ys, es), 65536)``, unsigned Q1.16. ``K`` is 0 where
+   the observation is absent.
+3. Update: ``xn = sat(x + rnd(K (z - x), 16), 24)`` for each component, with
+   the difference ``z - x`` formed at 25 bits, and
+   ``Pn = usat(rnd(Pp (65536 - K), 16), 24)``.
+4. Smooth the previous symbol: ``(yp, ep) = reciprocal(Pp)``,
+   ``G = min(rnd(P yp, ep), 65536)`` and
+   ``xs = sat(x + rnd(G (xn - x), 16), 24)`` for each component. ``xs`` is
+   the smoothed state of symbol ``n-1``.
+
+The process noise in step 1 is the one of symbol ``n``'s slot. The same
+predicted variance ``Pp`` serves the update of symbol ``n`` and the smoothing
+of symbol ``n-1``, also across a slot boundary where the settings change.
+
+On a restart symbol (the first after a core reset, or after a burst-end
+symbol) the filter starts from its observation: ``xn = z``, and ``Pn = R`` where the
+observation is present or ``Pn = 2^24 - 1`` where it is absent. Nothing is
+smoothed on a restart symbol.
+
+The tap set for symbol ``n-1`` is ``xs`` of every tap of both TRPs. For a
+burst-end symbol ``n`` the tracker also delivers ``xn`` as its tap set, after
+the smoothed set of ``n-1``.
+
+The tracker writes the filtered values of every symbol into the tap store
+(section Tap store).
+
+Tap deriver
+~~~~~~~~~~~
+
+For one TRP, with smoothed taps ``x0``, ``xp`` and ``xm`` (Q16.8) and the
+layer's pilot amplitude ``A`` (16-bit unsigned, tone units):
+
+1. ``m = usat(rnd(x0I^2 + x0Q^2, 16), 32)`` and ``(yh, eh) = reciprocal(m)``.
+   This is ``1 / |x0|^2`` in squared tone units.
+2. ``g = rnd(A yh, 8)``.
+3. Center tap, Q2.10, 12 bits: ``c0I = sat(rnd(x0I g, 6 + eh), 12)`` and
+   ``c0Q = sat(rnd(-x0Q g, 6 + eh), 12)``. This is ``A conj(x0) / |x0|^2``.
+4. For each side tap ``s`` in ``p`` and ``m``: ``w = xs conj(x0)`` formed
+   exactly, ``w' = sat(rnd(w, 16), 32)`` for each component, and the ratio
+   ``q = sat(rnd(w' yh, eh), 18)`` for each component, Q1.16. This is
+   ``xs / x0``.
+5. Side taps, 8 bits with 9 fraction bits (a range of plus or minus 0.25):
+   ``cs = sat(rnd(-(q c0), 17), 8)`` for each component, with the complex
+   product ``q c0`` formed exactly.
+
+With the pilots at amplitude ``A`` and no phase noise, ``x0`` tracks
+``A (1 + j0)`` and the taps become ``c0 = 1`` and ``cs = 0`` exactly, so every
+tone passes through unchanged.
+
+Equalizer lane
+~~~~~~~~~~~~~~
+
+For tone ``k`` of a layer, with its layer's taps and ``r(-1)`` and
+``r(last + 1)`` taken as zero (``last`` is 1,583, or the last tone of a short
+symbol):
+
+``s = 2^0 c0 r(k) + 2^1 cp r(k-1) + 2^1 cm r(k+1)``, each complex product
+exact, and the output tone ``y = sat(rnd(s, 10), 16)`` for each component.
+
+The factor 2 aligns the side taps' 9 fraction bits to the center tap's 10.
+
+Configuration and commit
+------------------------
+
+The host writes configuration into staging registers. A write of 1 to the
+commit bit arms a load, and the status shows ``commit pending``. The load
+takes place at the next slot start (the slot's first tone leaving the
+ingress) at which the previous configuration is settled, and copies every
+staging register into the active bank. ``commit pending`` then clears and
+``settled`` clears until the last stage has taken the new bank.
+
+Each stage loads its own copy of the active bank when the slot's first symbol
+reaches it. The correlator and pilot generators load at the slot's first tone.
+The trackers load when they process the totals of the slot's first symbol,
+before its prediction. The tap deriver loads when it derives the taps of the
+slot's first symbol, and this load sets ``settled``. Every symbol is therefore
+processed entirely with the settings of its own slot, and the host can write
+the staging registers again as soon as ``commit pending`` has cleared. A load
+is held back while ``settled`` is clear, which happens only with slots of one
+or two symbols, and ``commit pending`` then stays set until a later slot
+start.
+
+A commit in the same cycle as a slot start is taken at the following slot
+start. Writes into the staging registers while ``commit pending`` is set are
+allowed, and the load takes the staging registers as they stand in the cycle
+of the load, so the host waits for ``commit pending`` to clear before it
+writes the next set.
+
+Tap store
+---------
+
+The tap store is one 256 x 64 macro. A word is ``{tap I 24 bits, tap Q 24
+bits, variance 16 bits}`` at address ``{half, symbol 4 bits, TRP, entry 2
+bits}``. Entries 0 to 2 are the CPE tap and the taps ``p`` and ``m`` of the
+filtered state of that symbol, with the variance field
+``usat(rnd(Pn, 8), 16)``. Entry 3 holds the symbol's status (see the interface
+specification, section Tap history). The half bit is bit 0 of the symbol's
+slot count, and it travels with the symbol, so late writes of a slot's last
+symbol never land in the other half.
+
+Flip-flops cleared by a core reset hold each half's valid flag, slot count
+and a written mask for each TRP. The first entry-3 write of a new slot into a
+half makes it valid, gives it the slot count and clears both masks. Each
+entry-3 write sets the symbol's bit in its TRP's mask. The host reads taps
+only for symbols whose bits are set, so history from before a core reset
+never reads as current.
+
+Buffers, tags and the tap queue
+-------------------------------
+
+The ingress keeps the three buffers' busy flags. At the first tone of a symbol
+it takes the lowest free buffer, marks it busy and starts the symbol's tag.
+When the equalizer has read the last word of a buffer it frees it. When no
+buffer is free, the ingress holds the symbol's first tone in its skid buffer
+and ``in_ready`` falls, so nothing is lost.
+
+The tag holds the buffer number, the flags slot first, burst end and restart,
+the symbol number in its slot (0 to 15, counting from the slot's first symbol
+and wrapping), the 16-bit slot count and the index of the symbol's last tone.
+The slot count is 65,535 after a core reset and increments at every slot
+first, so the first slot after reset has count 0. Symbols before the first
+slot first after reset are numbered from 0 in slot 65,535.
+
+The tap queue holds two entries, each with both TRPs' taps and the tag. The
+deriver waits while the queue is full. The equalizer removes an entry when it
+starts the entry's buffer, and keeps the taps in its own registers for the
+drain.
+
+Resets
+------
+
+Each clock domain has its own active-low reset, sampled by a two-flop
+synchronizer, so assertion and release both act on the domain clock. The
+synchronous reset forces every clock gate open, so gated registers are cleared
+too. Every register of the core_clk domain has a reset value except the
+buffer and tap store contents, the tone and tap data paths, and the read
+data register of the register handshake.
+
+================  =========================  ===========================================
+Reset             Minimum length             Clears
+================  =========================  ===========================================
+``core_rst_n``    64 core_clk cycles and     Everything in the core_clk domain: the
+                  16 reg_clk cycles          pipelines, buffers' busy flags, the tap
+                                             queue, trackers, configuration (staging,
+                                             active and stage copies) to reset values,
+                                             status, the tap history valid flags,
+                                             slot counts and written masks
+``reg_rst_n``     8 reg_clk cycles           The register port front end in reg_clk. The
+                                             host's register master must be reset with it
+================  =========================  ===========================================
+
+The core reset's minimum length lets an access that the core acknowledged
+just before the reset finish at the port, and lets the front end's request
+fall before the core leaves reset (section Register handshake of the
+interface specification). After a core reset, ``in_ready`` rises only once
+every reset stage has released.
+
+Modes
+-----
+
+There are two modes, ``func`` and ``shift``. In ``shift``, ``test_mode`` and
+``scan_en`` are high and ``core_clk`` runs at 100 MHz. A clock mux then puts
+the reg_clk registers on core_clk, and the reset synchronizers pass the reset
+pins straight through. ``scan_out`` is held low outside test mode. Both resets
+are asserted after ``test_mode`` falls, before functional use. Clock gates
+are ASAP7 ICG cells whose test enable is ``scan_en``. Full scan uses SDFH
+flops with inverted chains, stitched into eight chains balanced to within one
+flop. A lockup latch sits where a chain passes between the core_clk tree and
+the muxed tree, and no chain ends on a synchronizer's first stage.
+
+Verification
+------------
+
+The reference model and its vector generator come before the RTL. The
+self-checking top-level testbench compares every output beat and every tap
+history word with the model's vectors. Its workload run feeds one full slot
+and the first two symbols of the next at the full ingress rate, one beat a
+cycle and one symbol every 8,920 cycles, with the last symbol marked as a
+burst end. It holds ``out_ready`` high, reads the first slot's tap history
+through the register port during the second slot, and prints
+``FIGURE ingress_stall_cycles`` and ``FIGURE drain_cycles``. The other runs
+are listed in the design review record.
