@@ -1,0 +1,37 @@
+# Ussela-PNT build, test and sign-off
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CONFIG := signoff/ussela_pnt.toml
+SIGNOFF_OUT := build/signoff
+
+include flow/flow.mk
+
+.PHONY: all test cases model_test bench early signoff clean
+
+all: place
+
+# Reference model and vectors
+cases:
+	$(PYTHON) model/generate_cases.py --out tests/cases
+
+model_test:
+	$(PYTHON) tests/model/run_model_tests.py
+
+# Function checks on the RTL
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function
+
+# Constraints and taps on the placed database
+early: $(FLOW_DIR)/placed.odb
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/placed.odb --out $(SIGNOFF_OUT)/early
+
+# The landing test: model, bench, flow through global placement, early sign-off
+test:
+	bash scripts/landing_test.sh
+
+signoff:
+	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/ussela_pnt
+
+clean:
+	rm -rf build/*
