@@ -1,0 +1,664 @@
+// Kalman tracker of one TRP's three taps
+//
+// For each symbol the tracker forms the observations from the correlator's
+// totals, predicts, updates and smooths the three taps, writes the filtered taps
+// to the tap store and hands the tap sets to the deriver. One serial multiplier
+// and one reciprocal do the arithmetic, driven by a sequencer that runs fixed
+// phases. Each phase issues its operations as fast as the unit takes them and
+// then waits until every result is written back.
+module kalman_tracker
+  import ussela_pnt_pkg::*;
+  #(
+    parameter int TRP = 0
+  )
+  (
+    input  logic          clock,
+    input  logic          reset,
+    input  logic          scan_enable,
+    input  logic          totals_valid,
+    output logic          totals_ready,
+    input  totals_t       totals,
+    input  symbol_tag_t   totals_tag,
+    input  trp_config_t   trp_config,
+    output logic          taps_valid,
+    input  logic          taps_ready,
+    output tracked_taps_t taps,
+    output symbol_tag_t   taps_tag,
+    output logic          store_valid,
+    input  logic          store_ready,
+    output logic [7:0]    store_address,
+    output logic [63:0]   store_data
+  );
+
+  // Reset values of the stage copy, as the interface specification gives them
+  localparam logic [2:0][23:0] PROCESS_NOISE_RESET = {24'd256, 24'd256, 24'd4096};
+  localparam logic [2:0][23:0] OBSERVATION_NOISE_RESET = {24'd4096, 24'd4096, 24'd1024};
+
+  localparam logic [23:0] VARIANCE_MAX = 24'hFF_FFFF;
+
+  typedef enum logic [4:0] {
+    IDLE,
+    COUNT_RECIPROCALS,
+    CPE_OBSERVATION,
+    P_LAG,
+    P_OBSERVATION,
+    M_LAG,
+    M_OBSERVATION,
+    TAKE_TOTALS,
+    RESTART,
+    PREDICT,
+    GAIN_RECIPROCALS,
+    GAINS,
+    UPDATE,
+    SMOOTH,
+    DELIVER_SMOOTHED,
+    ADVANCE,
+    STORE
+  } phase_t;
+
+  typedef enum logic [3:0] {
+    TO_NONE,
+    TO_FILTERED_I,
+    TO_FILTERED_Q,
+    TO_STATE_I,
+    TO_STATE_Q,
+    TO_LAG,
+    TO_PREDICTED,
+    TO_VARIANCE,
+    TO_GAIN,
+    TO_SMOOTHER,
+    TO_COUNT
+  } target_t;
+
+  typedef struct packed {
+    target_t    target;
+    logic [1:0] index;
+  } destination_t;
+
+  phase_t       phase;
+  logic [3:0]   item;
+  logic [3:0]   phase_items;
+  logic [3:0]   in_flight;
+  logic         items_left;
+  logic         issue;
+  logic         reciprocal_phase;
+  logic         phase_done;
+  logic         completing;
+  logic [1:0]   tap;
+  logic [1:0]   part;
+  logic [2:0]   word;
+  logic         store_load;
+  logic         datapath_clock;
+
+  // Operation being issued
+  logic                multiply_issue;
+  logic signed [25:0]  operand_left;
+  logic                use_lag;
+  logic                use_difference;
+  logic signed [24:0]  difference;
+  logic signed [37:0]  operand_a;
+  logic signed [17:0]  operand_value;
+  logic                negate;
+  logic signed [17:0]  operand_b;
+  logic signed [40:0]  operand_c;
+  logic                accumulate;
+  logic [1:0]          last_pass;
+  logic [5:0]          shift;
+  destination_t        destination;
+  logic                reciprocal_issue;
+  logic [31:0]         divisor;
+  destination_t        reciprocal_destination;
+
+  // Multiplier and write-back
+  typedef struct packed {
+    destination_t destination;
+    logic [5:0]   shift;
+  } operation_tag_t;
+
+  operation_tag_t      operation_tag;
+  logic                multiply_ready;
+  logic                product_valid;
+  logic signed [55:0]  product;
+  operation_tag_t      product_tag;
+  destination_t        write_destination;
+  logic signed [37:0]  shifted;
+  logic                round_bit;
+  logic                in_range;
+  logic                negative;
+  logic                write_back;
+  logic signed [23:0]  result_signed;
+  logic [23:0]         result_unsigned;
+  logic [16:0]         result_gain;
+
+  // Reciprocal
+  logic                reciprocal_ready;
+  logic                reciprocal_valid;
+  logic [16:0]         reciprocal_mantissa;
+  logic [4:0]          reciprocal_exponent;
+  destination_t        reciprocal_tag;
+
+  // Tracker state, at full width
+  logic signed [23:0]  state_i [3];
+  logic signed [23:0]  state_q [3];
+  logic signed [23:0]  filtered_i [3];
+  logic signed [23:0]  filtered_q [3];
+  logic [23:0]         variance [3];
+  logic [23:0]         predicted [3];
+  logic [16:0]         gain [3];
+  logic [4:0]          gain_exponent [3];
+  logic [16:0]         smoother_gain [3];
+  logic [4:0]          smoother_exponent [3];
+  logic [16:0]         count_mantissa [2];
+  logic [4:0]          count_exponent [2];
+  logic signed [37:0]  lag [2];
+  trp_config_t         noise;
+  symbol_tag_t         tag;
+  symbol_tag_t         previous_tag;
+  logic [10:0]         tone_count;
+  logic [9:0]          pair_count;
+  logic [2:0]          present;
+
+  // Saturation of a rounded product to [low, high]
+  function automatic logic signed [38:0] clamp(
+      input logic signed [37:0] value,
+      input logic               round_up,
+      input logic               fits,
+      input logic               below,
+      input logic signed [38:0] low,
+      input logic signed [38:0] high);
+    if (!fits) begin
+      clamp = below ? low : high;
+    end else if (39'(value) >= high) begin
+      clamp = high;
+    end else if (39'(value) < low) begin
+      clamp = low;
+    end else begin
+      clamp = 39'(value) + 39'(round_up);
+    end
+  endfunction
+
+  // usat(rnd(P, 8), 16) from bits 23:7 of P
+  function automatic logic [15:0] variance_field(input logic [16:0] value);
+    logic [16:0] rounded_value;
+    rounded_value = 17'(value[16:1]) + 17'(value[0]);
+    variance_field = rounded_value[16] ? 16'hFFFF : rounded_value[15:0];
+  endfunction
+
+  // Datapath clock
+  clock_gate datapath_gate (
+    .clk         (clock),
+    .enable      ((phase != IDLE) || reset),
+    .test_enable (scan_enable),
+    .gated_clk   (datapath_clock)
+  );
+
+  // Items per phase
+  always_comb begin
+    case (phase)
+      COUNT_RECIPROCALS: phase_items = 4'd2;
+      CPE_OBSERVATION: phase_items = 4'd2;
+      P_LAG: phase_items = 4'd4;
+      P_OBSERVATION: phase_items = 4'd2;
+      M_LAG: phase_items = 4'd4;
+      M_OBSERVATION: phase_items = 4'd2;
+      PREDICT: phase_items = 4'd3;
+      GAIN_RECIPROCALS: phase_items = 4'd6;
+      GAINS: phase_items = 4'd6;
+      UPDATE: phase_items = 4'd9;
+      SMOOTH: phase_items = 4'd6;
+      default: phase_items = 4'd0;
+    endcase
+  end
+
+  assign reciprocal_phase = (phase == COUNT_RECIPROCALS) || (phase == GAIN_RECIPROCALS);
+  assign items_left = (phase_items != 4'd0) && (item != phase_items);
+  assign issue = items_left && (reciprocal_phase ? reciprocal_ready : multiply_ready);
+  assign completing = write_back || reciprocal_valid;
+  assign phase_done = !items_left && ((in_flight == 4'd0) || ((in_flight == 4'd1) && completing));
+  assign word = item[2:0];
+  assign present = {pair_count != '0, pair_count != '0, tone_count != '0};
+
+  // Sequencer
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      phase <= IDLE;
+      item <= '0;
+      tap <= '0;
+      part <= '0;
+      in_flight <= '0;
+      taps_valid <= 1'b0;
+      store_valid <= 1'b0;
+    end else begin
+      in_flight <= in_flight + 4'((multiply_issue || reciprocal_issue) ? 1 : 0) - 4'(completing ? 1 : 0);
+
+      // Items of the per-tap phases run tap 0, 1, 2 for each part
+      if (issue) begin
+        item <= item + 4'd1;
+        if (tap == 2'd2) begin
+          tap <= 2'd0;
+          part <= part + 2'd1;
+        end else begin
+          tap <= tap + 2'd1;
+        end
+      end
+
+      case (phase)
+        IDLE: begin
+          if (totals_valid) begin
+            phase <= COUNT_RECIPROCALS;
+          end
+        end
+
+        TAKE_TOTALS: begin
+          phase <= totals_tag.restart ? RESTART : PREDICT;
+        end
+
+        RESTART: begin
+          phase <= ADVANCE;
+        end
+
+        SMOOTH: begin
+          if (phase_done) begin
+            phase <= DELIVER_SMOOTHED;
+            taps_valid <= 1'b1;
+          end
+        end
+
+        DELIVER_SMOOTHED: begin
+          if (taps_ready) begin
+            phase <= ADVANCE;
+            taps_valid <= 1'b0;
+          end
+        end
+
+        ADVANCE: begin
+          phase <= STORE;
+          item <= '0;
+          taps_valid <= tag.burst_end;
+        end
+
+        STORE: begin
+          if (taps_valid && taps_ready) begin
+            taps_valid <= 1'b0;
+          end
+          if (store_load) begin
+            store_valid <= 1'b1;
+            item <= item + 4'd1;
+          end else if (store_ready) begin
+            store_valid <= 1'b0;
+          end
+          if (word == 3'd4 && !store_valid && !taps_valid) begin
+            phase <= IDLE;
+          end
+        end
+
+        default: begin
+          if (phase_done) begin
+            phase <= phase_t'(phase + 5'd1);
+            item <= '0;
+            tap <= '0;
+            part <= '0;
+          end
+        end
+      endcase
+    end
+  end
+
+  // The totals are read in place and taken once the observations are formed
+  assign totals_ready = (phase == TAKE_TOTALS);
+
+  // Operation issue. Negated factors are taken on the multiplier side, and the
+  // one difference has its own short path, which keeps the multiplicand path
+  // short.
+  always_comb begin
+    multiply_issue = 1'b0;
+    operand_left = '0;
+    use_lag = 1'b0;
+    use_difference = 1'b0;
+    operand_value = '0;
+    negate = 1'b0;
+    operand_c = '0;
+    accumulate = 1'b0;
+    last_pass = 2'd1;
+    shift = '0;
+    destination = '{TO_NONE, 2'd0};
+    reciprocal_issue = 1'b0;
+    divisor = '0;
+    reciprocal_destination = '{TO_COUNT, 2'(item[0])};
+
+    if (issue) begin
+      case (phase)
+        COUNT_RECIPROCALS: begin
+          reciprocal_issue = 1'b1;
+          divisor = item[0] ? 32'(totals.n1) : 32'(totals.n0);
+        end
+
+        // z0 = A0 / (2 N0)
+        CPE_OBSERVATION: begin
+          multiply_issue = 1'b1;
+          operand_left = item[0] ? totals.a0_q : totals.a0_i;
+          operand_value = 18'(count_mantissa[0]);
+          shift = 6'(count_exponent[0]) + 6'd9;
+          destination = '{item[0] ? TO_FILTERED_Q : TO_FILTERED_I, 2'd0};
+        end
+
+        // D = Ap 2^8 - z0 C, each component from two products in a row
+        P_LAG: begin
+          multiply_issue = 1'b1;
+          accumulate = item[0];
+          case (item[1:0])
+            2'd0: begin
+              operand_left = 26'(filtered_q[0]);
+              operand_value = 18'(totals.c_q);
+              operand_c = 41'(totals.ap_i) <<< 8;
+            end
+            2'd1: begin
+              operand_left = 26'(filtered_i[0]);
+              operand_value = 18'(totals.c_i);
+              negate = 1'b1;
+              destination = '{TO_LAG, 2'd0};
+            end
+            2'd2: begin
+              operand_left = 26'(filtered_i[0]);
+              operand_value = 18'(totals.c_q);
+              negate = 1'b1;
+              operand_c = 41'(totals.ap_q) <<< 8;
+            end
+            default: begin
+              operand_left = 26'(filtered_q[0]);
+              operand_value = 18'(totals.c_i);
+              negate = 1'b1;
+              destination = '{TO_LAG, 2'd1};
+            end
+          endcase
+        end
+
+        // D = Am 2^8 - z0 conj(C)
+        M_LAG: begin
+          multiply_issue = 1'b1;
+          accumulate = item[0];
+          case (item[1:0])
+            2'd0: begin
+              operand_left = 26'(filtered_q[0]);
+              operand_value = 18'(totals.c_q);
+              negate = 1'b1;
+              operand_c = 41'(totals.am_i) <<< 8;
+            end
+            2'd1: begin
+              operand_left = 26'(filtered_i[0]);
+              operand_value = 18'(totals.c_i);
+              negate = 1'b1;
+              destination = '{TO_LAG, 2'd0};
+            end
+            2'd2: begin
+              operand_left = 26'(filtered_i[0]);
+              operand_value = 18'(totals.c_q);
+              operand_c = 41'(totals.am_q) <<< 8;
+            end
+            default: begin
+              operand_left = 26'(filtered_q[0]);
+              operand_value = 18'(totals.c_i);
+              negate = 1'b1;
+              destination = '{TO_LAG, 2'd1};
+            end
+          endcase
+        end
+
+        // zp and zm = D / (2 N1)
+        P_OBSERVATION, M_OBSERVATION: begin
+          multiply_issue = 1'b1;
+          use_lag = 1'b1;
+          last_pass = 2'd2;
+          operand_value = 18'(count_mantissa[1]);
+          shift = 6'(count_exponent[1]) + 6'd17;
+          destination = '{item[0] ? TO_FILTERED_Q : TO_FILTERED_I, (phase == P_OBSERVATION) ? 2'd1 : 2'd2};
+        end
+
+        // Pp = usat(P + Q, 24)
+        PREDICT: begin
+          multiply_issue = 1'b1;
+          operand_left = 26'(variance[tap]);
+          operand_value = 18'd1;
+          operand_c = 41'(noise.process_noise[tap]);
+          destination = '{TO_PREDICTED, tap};
+        end
+
+        // reciprocal(Pp + R) for the gain, reciprocal(Pp) for the smoother
+        GAIN_RECIPROCALS: begin
+          reciprocal_issue = 1'b1;
+          if (part == 2'd0) begin
+            divisor = 32'(predicted[tap]) + 32'(noise.observation_noise[tap]);
+            reciprocal_destination = '{TO_GAIN, tap};
+          end else begin
+            divisor = 32'(predicted[tap]);
+            reciprocal_destination = '{TO_SMOOTHER, tap};
+          end
+        end
+
+        // K = min(rnd(Pp ys, es), 1), G = min(rnd(P yp, ep), 1)
+        GAINS: begin
+          multiply_issue = 1'b1;
+          if (part == 2'd0) begin
+            operand_left = 26'(predicted[tap]);
+            operand_value = 18'(gain[tap]);
+            shift = 6'(gain_exponent[tap]);
+            destination = '{TO_GAIN, tap};
+          end else begin
+            operand_left = 26'(variance[tap]);
+            operand_value = 18'(smoother_gain[tap]);
+            shift = 6'(smoother_exponent[tap]);
+            destination = '{TO_SMOOTHER, tap};
+          end
+        end
+
+        // xn = x + rnd(K (z - x), 16) and Pn = rnd(Pp (1 - K), 16)
+        UPDATE: begin
+          multiply_issue = 1'b1;
+          operand_value = 18'(gain[tap]);
+          shift = 6'd16;
+          if (part == 2'd2) begin
+            operand_left = 26'(predicted[tap]);
+            negate = 1'b1;
+            operand_c = 41'(predicted[tap]) <<< 16;
+            destination = '{TO_VARIANCE, tap};
+          end else begin
+            use_difference = 1'b1;
+            operand_c = 41'(part[0] ? state_q[tap] : state_i[tap]) <<< 16;
+            destination = '{part[0] ? TO_FILTERED_Q : TO_FILTERED_I, tap};
+          end
+        end
+
+        // xs = x + rnd(G (xn - x), 16)
+        SMOOTH: begin
+          multiply_issue = 1'b1;
+          operand_value = 18'(smoother_gain[tap]);
+          shift = 6'd16;
+          use_difference = 1'b1;
+          operand_c = 41'(part[0] ? state_q[tap] : state_i[tap]) <<< 16;
+          destination = '{part[0] ? TO_STATE_Q : TO_STATE_I, tap};
+        end
+
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // z - x for the update and xn - x for the smoothing, selected by part and tap
+  assign difference = part[0] ? 25'(filtered_q[tap]) - 25'(state_q[tap]) : 25'(filtered_i[tap]) - 25'(state_i[tap]);
+
+  always_comb begin
+    if (use_lag) begin
+      operand_a = lag[item[0]];
+    end else if (use_difference) begin
+      operand_a = 38'(difference);
+    end else begin
+      operand_a = 38'(operand_left);
+    end
+  end
+
+  assign operand_b = negate ? -operand_value : operand_value;
+  assign operation_tag = '{destination, shift};
+
+  // Multiplier, shift and write-back
+  serial_multiplier #(
+    .A_WIDTH   (38),
+    .B_WIDTH   (18),
+    .C_WIDTH   (41),
+    .A_SLICE   (13),
+    .B_SLICE   (6),
+    .P_WIDTH   (56),
+    .TAG_WIDTH ($bits(operation_tag_t))
+  ) product_unit (
+    .clock        (datapath_clock),
+    .reset        (reset),
+    .in_valid     (multiply_issue),
+    .in_ready     (multiply_ready),
+    .multiplicand (operand_a),
+    .multiplier   (operand_b),
+    .addend       (operand_c),
+    .accumulate   (accumulate),
+    .last_pass    (last_pass),
+    .in_tag       (operation_tag),
+    .out_valid    (product_valid),
+    .product      (product),
+    .out_tag      (product_tag)
+  );
+
+  rounding_shifter #(
+    .P_WIDTH (56),
+    .F_WIDTH (38)
+  ) shifter (
+    .clock     (datapath_clock),
+    .product   (product),
+    .shift     (product_tag.shift),
+    .shifted   (shifted),
+    .round_bit (round_bit),
+    .in_range  (in_range),
+    .negative  (negative)
+  );
+
+  always_ff @(posedge datapath_clock) begin
+    if (reset) begin
+      write_back <= 1'b0;
+    end else begin
+      write_back <= product_valid;
+    end
+  end
+
+  always_ff @(posedge datapath_clock) begin
+    write_destination <= product_tag.destination;
+  end
+
+  assign result_signed = 24'(clamp(shifted, round_bit, in_range, negative, -39'sd8388608, 39'sd8388607));
+  assign result_unsigned = 24'(clamp(shifted, round_bit, in_range, negative, 39'sd0, 39'sd16777215));
+  assign result_gain = 17'(clamp(shifted, round_bit, in_range, negative, 39'sd0, 39'sd65536));
+
+  // Reciprocal
+  reciprocal #(
+    .TAG_WIDTH ($bits(destination_t))
+  ) divider (
+    .clock     (datapath_clock),
+    .reset     (reset),
+    .in_valid  (reciprocal_issue),
+    .in_ready  (reciprocal_ready),
+    .divisor   (divisor),
+    .in_tag    (reciprocal_destination),
+    .out_valid (reciprocal_valid),
+    .mantissa  (reciprocal_mantissa),
+    .exponent  (reciprocal_exponent),
+    .out_tag   (reciprocal_tag)
+  );
+
+  // Stage copy of the noise settings
+  always_ff @(posedge datapath_clock) begin
+    if (reset) begin
+      noise.process_noise <= PROCESS_NOISE_RESET;
+      noise.observation_noise <= OBSERVATION_NOISE_RESET;
+    end else if (phase == TAKE_TOTALS && totals_tag.slot_first) begin
+      noise <= trp_config;
+    end
+  end
+
+  // Datapath registers
+  always_ff @(posedge datapath_clock) begin
+    if (write_back) begin
+      case (write_destination.target)
+        TO_FILTERED_I: filtered_i[write_destination.index] <= result_signed;
+        TO_FILTERED_Q: filtered_q[write_destination.index] <= result_signed;
+        TO_STATE_I: state_i[write_destination.index] <= result_signed;
+        TO_STATE_Q: state_q[write_destination.index] <= result_signed;
+        TO_LAG: lag[write_destination.index[0]] <= shifted;
+        TO_PREDICTED: predicted[write_destination.index] <= result_unsigned;
+        TO_VARIANCE: variance[write_destination.index] <= result_unsigned;
+        TO_GAIN: gain[write_destination.index] <= present[write_destination.index] ? result_gain : '0;
+        TO_SMOOTHER: smoother_gain[write_destination.index] <= result_gain;
+        default: begin
+        end
+      endcase
+    end
+
+    if (reciprocal_valid) begin
+      case (reciprocal_tag.target)
+        TO_GAIN: begin
+          gain[reciprocal_tag.index] <= reciprocal_mantissa;
+          gain_exponent[reciprocal_tag.index] <= reciprocal_exponent;
+        end
+        TO_SMOOTHER: begin
+          smoother_gain[reciprocal_tag.index] <= reciprocal_mantissa;
+          smoother_exponent[reciprocal_tag.index] <= reciprocal_exponent;
+        end
+        default: begin
+          count_mantissa[reciprocal_tag.index[0]] <= reciprocal_mantissa;
+          count_exponent[reciprocal_tag.index[0]] <= reciprocal_exponent;
+        end
+      endcase
+    end
+
+    if (phase == TAKE_TOTALS) begin
+      tag <= totals_tag;
+      tone_count <= totals.n0;
+      pair_count <= totals.n1;
+    end
+
+    // Restart from the observation
+    if (phase == RESTART) begin
+      for (int j = 0; j < 3; j++) begin
+        variance[j] <= present[j] ? noise.observation_noise[j] : VARIANCE_MAX;
+      end
+    end
+
+    if (phase == ADVANCE) begin
+      for (int j = 0; j < 3; j++) begin
+        state_i[j] <= filtered_i[j];
+        state_q[j] <= filtered_q[j];
+      end
+      previous_tag <= tag;
+    end
+  end
+
+  // Tap store words, entry 3 last
+  assign store_load = (phase == STORE) && (word != 3'd4) && (!store_valid || store_ready);
+
+  always_ff @(posedge datapath_clock) begin
+    if (store_load) begin
+      store_address <= {tag.slot[0], tag.symbol, 1'(TRP), word[1:0]};
+      if (word[1:0] == 2'd3) begin
+        store_data <= {20'd0, tag.slot, tag.symbol, tag.slot_first, tag.burst_end, tag.restart, pair_count, tone_count};
+      end else begin
+        store_data <= {state_i[word[1:0]], state_q[word[1:0]], variance_field(variance[word[1:0]][23:7])};
+      end
+    end
+  end
+
+  assign taps = '{
+    x0_i: state_i[0],
+    x0_q: state_q[0],
+    xp_i: state_i[1],
+    xp_q: state_q[1],
+    xm_i: state_i[2],
+    xm_q: state_q[2]
+  };
+  assign taps_tag = previous_tag;
+
+endmodule
