@@ -66,14 +66,17 @@ read only on a beat with ``in_sym_first``.
 
 ``in_ready`` is low while the core is in reset and rises once every reset
 stage has released. It also falls when a symbol's first beat finds all three
-buffers busy, and it rises again when the equalizer frees one. At the planned
-rate of one symbol every 8,920 cycles it never falls.
+buffers busy, and it rises again when the equalizer frees one. It also holds a
+beat that would end a symbol while the trackers have not yet taken the totals
+of the symbol before, which only a run of very short symbols can cause. At the
+planned rate of one symbol every 8,920 cycles it never falls.
 
 Malformed input
 ~~~~~~~~~~~~~~~
 
 Every beat that the port accepts has one of the outcomes below. The status
-bits are sticky and are described in the section Registers.
+bits are sticky and are described in the section Registers. A beat that is
+discarded sets only ``index_error``, whatever markers it carries.
 
 ===========================================  ==============================================================
 Input                                        What the block does
@@ -119,9 +122,15 @@ as they arrived with the symbol's first tone.
 Symbol ``n`` is output once the totals of symbol ``n+1`` are final, or at
 once after its own totals where it carries ``in_burst_end``. With
 ``out_ready`` high the last beat of symbol ``n`` leaves within 2,200 cycles of
-the last input beat of symbol ``n+1`` at L = 2 (3,800 at L = 1). A tone read
-from a buffer reaches the output register within 9 cycles while ``out_ready``
-is high. When ``out_ready`` is low for a long time, the block fills its
+the last input beat of symbol ``n+1`` at L = 2 (3,800 at L = 1). A
+burst-end symbol is drained right after the symbol before it, so its last
+beat leaves within 4,000 cycles (7,000 at L = 1) of its own last input beat. A tone read
+from a buffer reaches the output port within 9 cycles. The count runs from the
+cycle in which the read of the word that holds the tone is issued to the first
+cycle in which the tone stands on the output with ``out_valid`` high, and it
+holds for every tone for which ``out_ready`` was high from the cycle before
+that read until the tone left. The block is built with L = 1, where the count
+is exactly 9. When ``out_ready`` is low for a long time, the block fills its
 buffers and then holds ``in_ready`` low at the next symbol's first beat.
 
 ``out_valid`` is low while the core is in reset, and no beat that was in
@@ -148,11 +157,13 @@ Concurrent requests).
 Around a reset
 ~~~~~~~~~~~~~~
 
-``csr_ack`` is low while ``reg_rst_n`` is asserted, and the front end takes no
-request until the reset has released and the core has lowered its own
-acknowledge. The host's register master must be reset with ``reg_rst_n``. An
+``reg_rst_n`` acts through a two-flop synchronizer, so ``csr_ack`` is low
+from the third reg_clk edge after ``reg_rst_n`` falls until the reset has
+released. The front end then takes no request until the core has lowered its
+own acknowledge. The host's register master must be reset with ``reg_rst_n``. An
 access in flight when ``reg_rst_n`` is asserted may or may not take effect in
-the core, and ``csr_ack`` is never raised for it.
+the core, and ``csr_ack`` is not raised for it after the third reg_clk edge
+of the reset.
 
 A core reset alone does not disturb the handshake. An access that the core has
 not yet acknowledged waits in the front end and runs once after the core reset,

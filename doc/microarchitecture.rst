@@ -90,8 +90,11 @@ Totals
 ``cluster_correlator`` delivers ``totals_valid``, ``totals_ready``,
 ``totals`` (``totals_t``) and ``totals_tag``. The totals register holds its
 value until the tracker takes it. The correlator starts the next symbol at once
-in its accumulators and does not need the register again before the next
-symbol ends.
+in its accumulators. Each correlator drives ``totals_pending`` while its
+register is full, and the ingress holds a beat that would end a symbol while
+either is set, so a run of short symbols cannot overwrite totals. The
+correlators register the stream straight from the ingress, with no stage
+between, which this hold relies on.
 
 Tap sets and the tap store
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -296,20 +296,23 @@ Configuration and commit
 The host writes configuration into staging registers. A write of 1 to the
 commit bit arms a load, and the status shows ``commit pending``. The load
 takes place at the next slot start (the slot's first tone leaving the
-ingress) at which the previous configuration is settled, and copies every
-staging register into the active bank. ``commit pending`` then clears and
-``settled`` clears until the last stage has taken the new bank.
+ingress) at which the configuration is settled, and copies every staging
+register into the active bank. ``commit pending`` then clears.
 
 Each stage loads its own copy of the active bank when the slot's first symbol
 reaches it. The correlator and pilot generators load at the slot's first tone.
 The trackers load when they process the totals of the slot's first symbol,
 before its prediction. The tap deriver loads when it derives the taps of the
-slot's first symbol, and this load sets ``settled``. Every symbol is therefore
-processed entirely with the settings of its own slot, and the host can write
-the staging registers again as soon as ``commit pending`` has cleared. A load
-is held back while ``settled`` is clear, which happens only with slots of one
-or two symbols, and ``commit pending`` then stays set until a later slot
-start.
+slot's first symbol. ``settled`` is low from every slot start, with or
+without a load, until the tap deriver has taken its copy for that slot's first
+symbol, which is about 10,500 cycles later (2,000 at a burst end). The block
+counts the slot starts that the deriver has not yet reached, and ``settled``
+is high while that count is zero. A load is held back while ``settled`` is
+low, so the active bank never changes under a stage that has still to take
+its copy. Every symbol is therefore processed entirely with the settings of
+its own slot, and the host can write the staging registers again as soon as
+``commit pending`` has cleared. With slots of one or two symbols a load can
+wait for a later slot start, and ``commit pending`` stays set until then.
 
 A commit in the same cycle as a slot start is taken at the following slot
 start. Writes into the staging registers while ``commit pending`` is set are
@@ -364,8 +367,10 @@ Each clock domain has its own active-low reset, sampled by a two-flop
 synchronizer, so assertion and release both act on the domain clock. The
 synchronous reset forces every clock gate open, so gated registers are cleared
 too. Every register of the core_clk domain has a reset value except the
-buffer and tap store contents, the tone and tap data paths, and the read
-data register of the register handshake.
+buffer and tap store contents, the tone and tap data paths, the flip-flops
+of every synchronizer, and the acknowledge and read data registers of the
+register handshake. The acknowledge falls only when the request falls, so an
+access that the core acknowledged before a core reset still completes.
 
 ================  =========================  ===========================================
 Reset             Minimum length             Clears
