@@ -1,0 +1,134 @@
+# Libraries, parasitics and constraints for every stage
+
+set flow_dir $::env(FLOW_DIR)
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set_thread_count $::env(FLOW_THREADS)
+
+source $platform_dir/liberty_suppressions.tcl
+
+# Slow corner
+# The kit's cells are read first, so that the SDC's ps and fF are the session's units.
+foreach vt {LVT SLVT} {
+  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+read_liberty $platform_dir/lib/NLDM/fakeram7_256x256.lib
+read_liberty $platform_dir/lib/NLDM/fakeram_256x64.lib
+
+proc read_design_lefs {} {
+  global platform_dir
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  read_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
+  read_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+  read_lef $platform_dir/lef/fakeram7_256x256.lef
+  read_lef $platform_dir/lef/fakeram_256x64.lef
+}
+
+# Cells kept out of sizing and buffering
+# SLVT stays out of repair, and only a named path may take it later.
+proc set_flow_dont_use {} {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL}
+}
+
+# Wire estimates
+# The layer values are the platform's, and clock wires are estimated on M5,
+# where the tree is built, in place of the platform's 51 ohm/um average.
+proc set_flow_parasitics {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+}
+
+# The flow times the functional mode with scan enable free, so shift paths
+# are timed too. A name that matches nothing stops the stage.
+proc read_flow_constraints {{scan_en_free 1}} {
+  set ::scan_en_free $scan_en_free
+  utl::teeStringBegin
+  read_sdc constraints/ussela_pnt_func.sdc
+  set messages [utl::teeStringEnd]
+  if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\][^\n]*} $messages problem]} {
+    utl::error FLW 1 "constraints: $problem"
+  }
+}
+
+proc check_flow_constraints {} {
+  utl::teeStringBegin
+  check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
+  set messages [string trim [utl::teeStringEnd]]
+  if {$messages ne ""} {
+    utl::error FLW 2 "check_setup is not clean"
+  }
+}
+
+proc macro_instances {master_name {pattern *}} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command compare_instance_names $found]
+}
+
+proc compare_instance_names {a b} {
+  return [string compare [$a getName] [$b getName]]
+}
+
+# Macros inside the core, apart and fixed
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      utl::error FLW 14 "[$inst getName] is not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      utl::error FLW 12 "[$inst getName] lies outside the core"
+    }
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        utl::error FLW 13 "[$inst getName] overlaps [$other getName]"
+      }
+    }
+    puts "[$inst getName] [$inst getOrient] at [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]"
+  }
+}
+
+# Every supply pin on its net, and both nets whole
+proc check_supplies {args} {
+  set unconnected 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+        puts "unconnected supply [$inst getName]/[[$iterm getMTerm] getName]"
+        incr unconnected
+      }
+    }
+  }
+  if {$unconnected > 0} {
+    utl::error FLW 20 "$unconnected supply pins are unconnected"
+  }
+  check_power_grid {*}$args -net VDD
+  check_power_grid {*}$args -net VSS
+}
+
+proc port_names {ports} {
+  return [lmap port $ports {get_name $port}]
+}
+
+proc write_stage {name} {
+  global flow_dir
+  write_db $flow_dir/$name.odb
+}

@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+# Landing test: model tests, bench on the RTL, flow through global placement, early sign-off
+set -uo pipefail
+
+threads=${THREADS:-8}
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  echo "== $name"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "-- $name passed"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "-- $name FAILED"
+  fi
+}
+
+# A sign-off run passes when its verdict is PASS, OPEN or PARTIAL and it exits 0.
+signoff_step() {
+  local out=$1
+  shift
+  signoff run signoff/ussela_pnt.toml "$@" --out "$out" -j "$threads" | tee "$out.txt"
+  local status=${PIPESTATUS[0]}
+  [ "$status" -eq 0 ] && tail -1 "$out.txt" | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"
+}
+
+mkdir -p build/signoff
+step model_tests python3 tests/model/run_model_tests.py
+step function signoff_step build/signoff/landing_function --only lock,design,bench
+step flow_to_global_place make THREADS="$threads" flow_ci
+step early_signoff signoff_step build/signoff/landing_early --early build/flow/placed.odb
+step floorplan_targets make THREADS="$threads" check_floorplan
+
+if [ -n "$failures" ]; then
+  echo "failed steps:$failures"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
