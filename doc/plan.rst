@@ -404,6 +404,119 @@ flops with inverted chains, stitched into eight chains balanced to within one
 flop. A lockup latch sits where a chain passes between the core_clk tree and
 the muxed tree, and no chain ends on a synchronizer's first stage.
 
+Lane count and size
+-------------------
+
+The plan allowed one or two equalizer lanes, chosen at the first synthesis to
+come nearest 49,000 placed cells. A lane alone is about 10,000 cells, as
+planned, but the rest of the block came out well above its estimates (about
+11,000 cells for each tracker, 9,800 for the deriver and 5,700 for each
+correlator), so both choices lie above the plan. The block is therefore built
+with one lane (``LANES = 1``), which alternates between the layers and drains
+a symbol in 3,176 cycles. The synthesis of the trial placement gave 81,616
+cells with 10,805 flops (run record Trial placement).
+
+Floorplan
+---------
+
+The macros take 6 x 33.25 x 84.0 + 16.72 x 42.0 = 17,460 um2. In the trial
+floorplan, after synthesis buffers were removed, the standard cells took
+9,419 um2, so 54% starting utilization gives a core of
+(9,419 + 17,460) / 0.54 = 49,780 um2. The flow made it 208.4 x 238.7 um
+(49,738 um2 after rounding to rows and tracks, 1.145:1), portrait so that the middle band is tall enough for the
+lanes.
+
+==========================  ==============================================================
+Region                      Contents and size
+==========================  ==============================================================
+East, 3 x (33.25 + 12) um   Three columns of symbol buffers, each with a 12 um channel in
+wide                        front of the pins on its west edge. Layer 0 in MX flush with
+                            the north edge, layer 1 in R0 flush with the south edge, so the
+                            clock and address pins of both rows face the middle band
+Middle band of the east,    Writers, buffer selects, tap queue, the lane and the egress,
+238.7 - 2 x 84 = 70.7 um    with the output pins at mid-height on the east edge
+tall
+West, 208.4 - 135.75 =       Input pins at mid-height, ingress and correlators by them, the
+72.6 um wide                trackers, the deriver and the registers toward the centre, and
+                            the tap store flush with the south edge at the region's east
+                            end, beside the register pins
+==========================  ==============================================================
+
+The channels in front of the buffers take logic only at 30% density during
+global placement, leaving room for pin access, hold buffers and the read and
+write buses. Rows stop 2 um short of every macro. Taps are placed every
+25 um, inside the kit's 30 um limit. The buffers block M1 to M4 only, so M5 to
+M7 pass over them. Signals route on M2 to M7 and M8 and M9 carry power only.
+The register port lies on the south edge of the west region, the test port on
+the north edge of the west region, and ``core_clk`` and ``core_rst_n`` at the
+southwest corner.
+
+Clock tree
+----------
+
+``core_clk`` enters at the southwest corner and must reach the lanes and the
+buffer clock pins in the east within 350 ps at the slow corner, with at most
+80 ps of skew over every sink, SRAM clock pins included. The tree is planned
+stage by stage at the slow corner.
+
+=============================================  ==========
+Stage                                          ps
+=============================================  ==========
+Pin to the sinks' centroid, about 230 um of    90
+feed in three buffered stages on M5 to M7
+Tree builder levels, three or four buffers     120
+Leaf clock gate with its fanout                65
+Leaf wires and pins                            25
+Total, against 350                             300
+=============================================  ==========
+
+Clock wires are estimated on M5 (about 19 ohm/um, against the platform's
+average of 51 ohm/um), where the tree is built. The SRAM clock pins are taken
+off the register tree while it is built and hung back onto it afterwards, so
+they are not balanced on a separate macro tree. They are scheduled up to
+40 ps early at the slow corner if the read paths need it, and hold at their
+inputs is repaired with delay cells. Port registers stay within 30 ps of the
+mean arrival, the sign-off limit for ASAP7. After the tree the constraints are
+read again with the clock propagated, and setup and hold are repaired at the
+slow and fast corners, with ``scan_en`` left free so that shift paths are
+repaired too.
+
+Power grid
+----------
+
+The placed trial netlist draws about 77 mW at the slow corner with 10% input
+activity (75 mW of logic and Liberty macro power), and sign-off adds 2.0 mW
+for each 256 x 256 macro and 0.6 mW for the tap store, so the grid is sized
+for 100 mW, or 160 mA per rail at 0.63 V. The limit of 3% is 18.9 mV per rail
+at the slow corner.
+
+=======  =========================================  =====================================
+Layer    Straps                                     Purpose
+=======  =========================================  =====================================
+M1, M2   Rails along the rows, 0.018 um             Cell supplies
+M5       0.12 um every 5.4 um                       Across the rows, and into the macros'
+                                                    M4 rails over each macro
+M6       0.288 um every 5.4 um                      Spreads current along the rows
+M7       0.544 um every 21.6 um                     Joins M6 to M8, which run the same way
+M8, M9   1.6 um every 10.8 um                       Mesh from the feed points
+=======  =========================================  =====================================
+
+With 160 mA spread over 49,700 um2, a feed point every 50 um in each
+direction for each rail serves 2,500 um2 and about 8 mA. Half of that current
+flows through the M8 and M9 mesh over 25 um at most, and the rest drops in the
+M5 and M6 straps and the rails below them. The drop is measured by sign-off at
+the slow corner with the feed points declared as the block's supply sources.
+The vias between M6 and M7 use a cut pitch of 0.078 um and those between M8
+and M9 0.114 um, which the kit's rules and the GDS need.
+
+Threshold flavours
+------------------
+
+LVT gives the flops, the tree and all logic that synthesis maps. SLVT is read
+by the placement and repair stages but kept out of repair, and the trial
+placement has none. The flow reports the SLVT share after every stage that
+sizes cells and fails a stage above 28%.
+
 Verification
 ------------
 

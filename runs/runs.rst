@@ -1,0 +1,17 @@
+Runs
+====
+
+Each row is one flow run. Timing is at the slow corner with the flow's own
+constraints, ideal clocks before the tree. A record of each run that decided
+something follows the table.
+
+===========  ========  =========  ========  ========  =========  ========  =====  ===========
+Run          Commit    Stage      WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC    Area (um2)
+===========  ========  =========  ========  ========  =========  ========  =====  ===========
+trial-a      (none)    placement  -205.3    -173.4                                 
+trial-b      81200ed   placement  -194.8    -24.6     +19.6                         28,510
+===========  ========  =========  ========  ========  =========  ========  =====  ===========
+
+Records:
+
+- Trial placement, lane count and first timing (``trial-a``, ``trial-b``)
