@@ -1,0 +1,67 @@
+# Ussela-PNT
+
+Ussela-PNT is the multi-TRP phase-noise tracker of an FR2 handset modem. For
+each OFDM symbol it correlates the PTRS clusters of two equalized layers, one
+per transmission point, tracks each TRP's common phase error and two ICI taps
+with a Kalman filter smoothed by one symbol, and de-rotates and deconvolves
+every tone of the delayed symbol. It is hardened as one flat ASAP7 block,
+`ussela_pnt`, at 1.0 GHz, with six 256x256 symbol buffers and one 256x64 tap
+store.
+
+![Placed block, run trial-b](runs/pictures/trial_placed.png)
+
+The block is not signed off. The table gives each target of the
+specification with the latest measured figure and the run that made it.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| core_clk setup at SS, 5% OCV, 30 ps uncertainty | >= 0 ps | -194.8 ps, ideal clock, placement | trial-b (81200ed) |
+| Accumulator loops, worst slack at SS | >= 0 ps, no exception | +156.8 ps, placement | trial-b (81200ed) |
+| Hold at SS, 8 ps uncertainty | >= 0 ps | +19.6 ps, placement | trial-b (81200ed) |
+| Hold at FF | >= 0 ps | not measured yet | |
+| core_clk insertion delay | <= 350 ps | not measured yet | |
+| core_clk skew | <= 80 ps | not measured yet | |
+| SLVT share | <= 28% | 0% | trial-b (81200ed) |
+| Outline aspect ratio | <= 1.15 | 1.145 (208.4 x 238.7 um) | trial-b (81200ed) |
+| Starting utilization | 54% | 54.0% | trial-b (81200ed) |
+| Static IR drop per rail at SS | <= 3% | not measured yet | |
+| Ingress stall cycles, workload | 0 | 0 | bench, d7abb39 |
+| Drain cycles, workload | <= 8,920 | 6,684 | bench, d7abb39 |
+| Bench runs on the RTL | all pass | 12 of 12 | bench, d7abb39 |
+| Placed cells | about 49,000 | 79,444 logic cells | trial-b (81200ed) |
+
+## Tools
+
+The project needs the `signoff` command, which is its sign-off: only
+SIGNOFF PASS from `signoff run signoff/ussela_pnt.toml` signs the block off.
+It also needs OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`),
+OpenROAD, Yosys with `read_slang`, Verilator, KLayout and Python 3 with
+numpy.
+
+## Use
+
+| Command | What it does |
+|---|---|
+| `make test` | The landing test: model tests, `signoff --only lock,design,bench`, the flow through placement, `signoff --early` on the placed database and the floorplan and scan check. `.ci/run` calls it. |
+| `make cases` | Writes the test vectors in `tests/cases/` from the reference model |
+| `make model_test` | The reference model's own tests |
+| `make place` | Synthesis, floorplan, power grid, scan and placement under `build/flow/` |
+| `make signoff` | The whole sign-off run |
+
+`build/` holds every generated file. The flow stages run again when the
+content of their inputs changes.
+
+## Contents
+
+| Folder | Contents |
+|---|---|
+| `doc/` | Specification, interface specification, microarchitecture notes, design review record |
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | Top-level testbench |
+| `model/` | Python reference model and vector generator |
+| `tests/` | Generated test cases and the model tests |
+| `constraints/` | SDC for the functional and shift modes |
+| `flow/` | ORFS synthesis settings and the team's own OpenROAD stages |
+| `scripts/` | The landing test and the project's own checks |
+| `signoff/` | Sign-off configuration and locked limits |
+| `runs/` | Table of runs and the records of runs that decided something |
