@@ -69,7 +69,13 @@ stage has released. It also falls when a symbol's first beat finds all three
 buffers busy, and it rises again when the equalizer frees one. It also holds a
 beat that would end a symbol while the trackers have not yet taken the totals
 of the symbol before, which only a run of very short symbols can cause. At the
-planned rate of one symbol every 8,920 cycles it never falls.
+planned rate of one symbol every 8,920 cycles it never falls, and it falls for
+no other reason.
+
+``core_rst_n`` passes a two-flop synchronizer. ``in_ready`` and ``out_valid``
+are low from the third rising edge of ``core_clk`` at which ``core_rst_n`` is
+low, and ``in_ready`` rises at the third rising edge at which it is high
+again.
 
 Malformed input
 ~~~~~~~~~~~~~~~
@@ -134,7 +140,11 @@ is exactly 9. When ``out_ready`` is low for a long time, the block fills its
 buffers and then holds ``in_ready`` low at the next symbol's first beat.
 
 ``out_valid`` is low while the core is in reset, and no beat that was in
-flight at a core reset leaves after it.
+flight at a core reset leaves after it. A core reset sets ``out_index``,
+``out_sym_first``, ``out_slot_first`` and ``out_burst_end`` to 0 together with
+``out_valid``, and they stay 0 until the first beat is offered. ``out_tone0``
+and ``out_tone1`` are not reset, and their value is undefined while
+``out_valid`` is low.
 
 Register handshake
 ------------------
@@ -232,7 +242,9 @@ Entry     Word contents
 An entry-3 write whose slot count differs from its half's, or into a half that
 is not valid, first makes the half valid, gives it that slot count and clears
 both written masks. Every entry-3 write then sets the symbol's bit in its
-TRP's mask. The entries of a symbol are current only where
+TRP's mask. Apart from that clearing, a mask bit is never
+cleared, and a symbol's bit is set only after the symbol's first beat has
+been taken. The entries of a symbol are current only where
 the half is valid, its slot count is the one expected, and the symbol's mask
 bit is set. A core reset clears the valid flags, the slot counts and the
 masks, but not the tap store itself.

@@ -526,6 +526,7 @@ history word with the model's vectors. Its workload run feeds one full slot
 and the first two symbols of the next at the full ingress rate, one beat a
 cycle and one symbol every 8,920 cycles, with the last symbol marked as a
 burst end. It holds ``out_ready`` high, reads the first slot's tap history
-through the register port during the second slot, and prints
+through the register port during the second slot, polls the written mask of
+the first slot's half while that slot fills, and prints
 ``FIGURE ingress_stall_cycles`` and ``FIGURE drain_cycles``. The other runs
 are listed in the design review record.

@@ -32,7 +32,7 @@ signoff_step() {
 
 mkdir -p build/signoff
 step model_tests python3 tests/model/run_model_tests.py
-step function signoff_step build/signoff/landing_function --only lock,design,bench
+step function signoff_step build/signoff/landing_function --only lock,design,bench,coverage,mutants
 step flow_to_global_place make THREADS="$threads" flow_ci
 step early_signoff signoff_step build/signoff/landing_early --early build/flow/placed.odb
 step floorplan_targets make THREADS="$threads" check_floorplan

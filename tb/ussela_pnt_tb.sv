@@ -16,6 +16,8 @@ module ussela_pnt_tb;
   localparam int  HISTORY_RECORDS = 1024;
   localparam int  SLOTS = 64;
   localparam int  DRAIN_LIMIT = 3800;
+  localparam int  BURST_DRAIN_LIMIT = 7000;
+  localparam int  TONES = 1584;
   localparam int  LONG_STALL_CYCLES = 7000;
 
   // Register addresses
@@ -249,6 +251,65 @@ module ussela_pnt_tb;
     end
     if (started && !test_mode && scan_out !== 8'd0) begin
       report("scan_out is not 0 outside test mode");
+    end
+  end
+
+  // core_rst_n passes a two-flop synchronizer, so the tone ports act on the
+  // third rising edge that sees a new level of the pin. Until the first beat
+  // after a reset, out_index and the markers stay at 0.
+  localparam int CORE_RESET_EDGES = 3;
+
+  int core_low_edges = 0;
+  int core_high_edges = 0;
+  bit core_reset_taken = 0;
+  bit output_control_cleared = 0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_low_edges++;
+      core_high_edges = 0;
+      if (core_low_edges >= CORE_RESET_EDGES) begin
+        core_reset_taken = 1;
+      end
+    end else begin
+      core_low_edges = 0;
+      core_high_edges++;
+    end
+  end
+
+  always @(negedge core_clk) begin
+    if (!core_rst_n && core_low_edges >= CORE_RESET_EDGES) begin
+      if (in_ready) begin
+        report($sformatf("in_ready is high %0d core_clk edges into a core reset", core_low_edges));
+      end
+      if (out_valid) begin
+        report($sformatf("out_valid is high %0d core_clk edges into a core reset", core_low_edges));
+      end
+      if (core_low_edges == CORE_RESET_EDGES) begin
+        output_control_cleared = 1;
+      end
+    end
+    if (core_rst_n && core_reset_taken) begin
+      if (core_high_edges < CORE_RESET_EDGES && in_ready) begin
+        report($sformatf("in_ready rose at core_clk edge %0d after core_rst_n rose, not edge %0d",
+                         core_high_edges, CORE_RESET_EDGES));
+      end
+      if (core_high_edges == CORE_RESET_EDGES) begin
+        if (!in_ready) begin
+          report($sformatf("in_ready is low at core_clk edge %0d after core_rst_n rose",
+                           CORE_RESET_EDGES));
+        end
+        core_reset_taken = 0;
+      end
+    end
+    if (output_control_cleared) begin
+      if (out_valid) begin
+        output_control_cleared = 0;
+      end else if ({out_index, out_sym_first, out_slot_first, out_burst_end} !== 14'd0) begin
+        report($sformatf("out_index %0d and markers %b%b%b are not 0 after a core reset, before the first beat",
+                         out_index, out_sym_first, out_slot_first, out_burst_end));
+        output_control_cleared = 0;
+      end
     end
   end
 
@@ -501,6 +562,56 @@ module ussela_pnt_tb;
     sink.start(1);
   endtask
 
+  // With out_ready high, in_ready falls only for a first beat that finds all
+  // three buffers busy, since an end beat waits for the totals before it only
+  // after very short symbols. A case of full symbols needs no stall when, by
+  // the drain limits of the interface specification, the buffer of symbol m-3
+  // is free before symbol m starts. Times are planned from the idle gaps.
+  localparam int BUFFER_MARGIN = 16;
+
+  function automatic bit buffers_always_free();
+    longint at;
+    longint first_cycle [$];
+    longint last_cycle [$];
+    bit burst_end [$];
+    at = 0;
+    for (int i = 0; i < source.beats; i++) begin
+      if (source.beat_events[i] != 4'd0 || !source.beat_tone_taken[i]) begin
+        return 0;
+      end
+      at += 1 + longint'(source.beat_idle(i));
+      if (source.beat_symbol_start[i]) begin
+        first_cycle.push_back(at);
+        last_cycle.push_back(at);
+        burst_end.push_back(source.words[4*i+1][18]);
+      end else if (last_cycle.size() > 0) begin
+        last_cycle[last_cycle.size()-1] = at;
+      end
+    end
+    if (source.tones_taken != TONES * first_cycle.size()) begin
+      return 0;
+    end
+    for (int m = 3; m < first_cycle.size(); m++) begin
+      longint freed;
+      freed = burst_end[m-3] ? last_cycle[m-3] + BURST_DRAIN_LIMIT : last_cycle[m-2] + DRAIN_LIMIT;
+      if (first_cycle[m] < freed + BUFFER_MARGIN) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  task automatic check_no_stall();
+    if (sink.ready_pattern == READY_HIGH && buffers_always_free()) begin
+      $display("NOTE case %s finds a free buffer for every symbol, so in_ready must stay high",
+               case_name);
+      if (source.stall_cycles != 0) begin
+        report($sformatf("%s: in_ready fell for %0d cycles, with a free buffer for every symbol",
+                         case_name, source.stall_cycles));
+      end
+    end
+  endtask
+
   task automatic run_plain_case(input string name, input int ready_pattern);
     load_case(name, 1);
     sink.ready_pattern = ready_pattern;
@@ -511,6 +622,7 @@ module ussela_pnt_tb;
       host_history();
     join
     wait_output_complete();
+    check_no_stall();
   endtask
 
   // Tap history
@@ -645,6 +757,52 @@ module ussela_pnt_tb;
                        history_words[3*first+1], "HISTORY_HIGH with other address bits");
   endtask
 
+  // Symbols of a slot whose first beat has been taken, as mask bits
+  function automatic logic [15:0] started_mask(input int slot);
+    int count;
+    if (source.slots_started <= slot) begin
+      return 16'd0;
+    end
+    count = source.symbols_started - source.slot_first_symbol[slot];
+    if (count > source.slot_symbols[slot]) begin
+      count = source.slot_symbols[slot];
+    end
+    return count >= 16 ? 16'hffff : 16'((32'd1 << count) - 32'd1);
+  endfunction
+
+  // Polls HISTORY_MASK of half 0 back to back while slot 0 fills it. Within
+  // one slot count a mask bit is only ever set, never before its symbol has
+  // started. Seven reg_clk cycles a read against 2,230 a symbol move the
+  // sampling cycle through every reg_clk phase of the tracker writes within
+  // seven symbols, so the cycles between the two trackers' writes are seen.
+  task automatic watch_history_mask();
+    logic [31:0] seen;
+    logic [31:0] data;
+    logic [15:0] allowed;
+    int last_symbol;
+    int reads;
+    seen = '0;
+    reads = 0;
+    wait_slot_started(0);
+    last_symbol = source.slot_first_symbol[0] + source.slot_symbols[0] - 1;
+    master.turnaround = 0;
+    while (sink.symbols_received <= last_symbol && source.slots_started <= 2 && !source.stop) begin
+      master.read_word(HISTORY_MASK, data);
+      allowed = started_mask(0);
+      reads++;
+      if ((seen & ~data) != 32'd0) begin
+        report($sformatf("HISTORY_MASK of half 0 read 0x%08h after 0x%08h, a bit was cleared within slot 0",
+                         data, seen));
+      end
+      if ((data & ~{allowed, allowed}) != 32'd0) begin
+        report($sformatf("HISTORY_MASK of half 0 read 0x%08h with %0d symbols of slot 0 started",
+                         data, source.symbols_started - source.slot_first_symbol[0]));
+      end
+      seen = seen | data;
+    end
+    $display("NOTE HISTORY_MASK of half 0 read %0d times while slot 0 filled", reads);
+  endtask
+
   // Workload figures
   task automatic workload_figures();
     longint drain;
@@ -705,6 +863,7 @@ module ussela_pnt_tb;
     fork
       source.run();
       host_config_plain();
+      watch_history_mask();
       begin
         host_history();
         $display("NOTE tap history of slot 0 read in slot %0d, done at cycle %0d",
@@ -826,6 +985,7 @@ module ussela_pnt_tb;
       host_history();
     join
     wait_output_complete();
+    check_no_stall();
     sink.pass_through = 0;
   endtask
 

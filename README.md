@@ -42,7 +42,7 @@ numpy.
 
 | Command | What it does |
 |---|---|
-| `make test` | The landing test: model tests, `signoff --only lock,design,bench`, the flow through placement, `signoff --early` on the placed database and the floorplan and scan check. `.ci/run` calls it. |
+| `make test` | The landing test: model tests, `signoff --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff --early` on the placed database and the floorplan and scan check. `.ci/run` calls it. |
 | `make cases` | Writes the test vectors in `tests/cases/` from the reference model |
 | `make model_test` | The reference model's own tests |
 | `make place` | Synthesis, floorplan, power grid, scan and placement under `build/flow/` |
