@@ -90,24 +90,28 @@ module kalman_tracker
   logic         store_load;
   logic         datapath_clock;
 
-  // Operation being issued
+  // Operation register
+  typedef struct packed {
+    logic               multiply;
+    logic signed [37:0] left;
+    logic signed [24:0] right;
+    logic signed [17:0] value;
+    logic signed [40:0] addend;
+    logic               accumulate;
+    logic [1:0]         last_pass;
+    logic [5:0]         shift;
+    destination_t       destination;
+  } operation_t;
+
+  operation_t          next_operation;
+  operation_t          operation;
+  logic                operation_valid;
+  logic                operation_taken;
   logic                multiply_issue;
-  logic signed [25:0]  operand_left;
-  logic                use_lag;
-  logic                use_difference;
-  logic signed [24:0]  difference;
-  logic signed [37:0]  operand_a;
-  logic signed [17:0]  operand_value;
-  logic                negate;
-  logic signed [17:0]  operand_b;
-  logic signed [40:0]  operand_c;
-  logic                accumulate;
-  logic [1:0]          last_pass;
-  logic [5:0]          shift;
-  destination_t        destination;
   logic                reciprocal_issue;
-  logic [31:0]         divisor;
-  destination_t        reciprocal_destination;
+  logic signed [37:0]  inverted_difference;
+  logic signed [37:0]  operand_a;
+  logic [24:0]         divisor_sum;
 
   // Multiplier and write-back
   typedef struct packed {
@@ -212,7 +216,7 @@ module kalman_tracker
 
   assign reciprocal_phase = (phase == COUNT_RECIPROCALS) || (phase == GAIN_RECIPROCALS);
   assign items_left = (phase_items != 4'd0) && (item != phase_items);
-  assign issue = items_left && (reciprocal_phase ? reciprocal_ready : multiply_ready);
+  assign issue = items_left && (!operation_valid || operation_taken);
   assign completing = write_back || reciprocal_valid;
   assign phase_done = !items_left && ((in_flight == 4'd0) || ((in_flight == 4'd1) && completing));
   assign word = item[2:0];
@@ -229,7 +233,7 @@ module kalman_tracker
       taps_valid <= 1'b0;
       store_valid <= 1'b0;
     end else begin
-      in_flight <= in_flight + 4'((multiply_issue || reciprocal_issue) ? 1 : 0) - 4'(completing ? 1 : 0);
+      in_flight <= in_flight + 4'(issue ? 1 : 0) - 4'(completing ? 1 : 0);
 
       // Items of the per-tap phases run tap 0, 1, 2 for each part
       if (issue) begin
@@ -307,198 +311,200 @@ module kalman_tracker
   // The totals are read in place and taken once the observations are formed
   assign totals_ready = (phase == TAKE_TOTALS);
 
-  // Operation issue. Negated factors are taken on the multiplier side, and the
-  // one difference has its own short path, which keeps the multiplicand path
-  // short.
+  // Next operation, from the phase and the item. Each operation is registered
+  // before the arithmetic that forms its operands, so the tap and part selects
+  // and the adders fall in different cycles. The multiplicand is left - right,
+  // which also gives the negated products, and the divisor is left + right.
   always_comb begin
-    multiply_issue = 1'b0;
-    operand_left = '0;
-    use_lag = 1'b0;
-    use_difference = 1'b0;
-    operand_value = '0;
-    negate = 1'b0;
-    operand_c = '0;
-    accumulate = 1'b0;
-    last_pass = 2'd1;
-    shift = '0;
-    destination = '{TO_NONE, 2'd0};
-    reciprocal_issue = 1'b0;
-    divisor = '0;
-    reciprocal_destination = '{TO_COUNT, 2'(item[0])};
+    next_operation = '0;
+    next_operation.multiply = !reciprocal_phase;
+    next_operation.last_pass = 2'd1;
+    next_operation.destination = '{TO_NONE, 2'd0};
 
+    case (phase)
+      COUNT_RECIPROCALS: begin
+        next_operation.left = item[0] ? 38'(totals.n1) : 38'(totals.n0);
+        next_operation.destination = '{TO_COUNT, 2'(item[0])};
+      end
+
+      // z0 = A0 / (2 N0)
+      CPE_OBSERVATION: begin
+        next_operation.left = item[0] ? 38'(totals.a0_q) : 38'(totals.a0_i);
+        next_operation.value = 18'(count_mantissa[0]);
+        next_operation.shift = 6'(count_exponent[0]) + 6'd9;
+        next_operation.destination = '{item[0] ? TO_FILTERED_Q : TO_FILTERED_I, 2'd0};
+      end
+
+      // D = Ap 2^8 - z0 C, each component from two products in a row
+      P_LAG: begin
+        next_operation.accumulate = item[0];
+        case (item[1:0])
+          2'd0: begin
+            next_operation.left = 38'(filtered_q[0]);
+            next_operation.value = 18'(totals.c_q);
+            next_operation.addend = 41'(totals.ap_i) <<< 8;
+          end
+          2'd1: begin
+            next_operation.right = 25'(filtered_i[0]);
+            next_operation.value = 18'(totals.c_i);
+            next_operation.destination = '{TO_LAG, 2'd0};
+          end
+          2'd2: begin
+            next_operation.right = 25'(filtered_i[0]);
+            next_operation.value = 18'(totals.c_q);
+            next_operation.addend = 41'(totals.ap_q) <<< 8;
+          end
+          default: begin
+            next_operation.right = 25'(filtered_q[0]);
+            next_operation.value = 18'(totals.c_i);
+            next_operation.destination = '{TO_LAG, 2'd1};
+          end
+        endcase
+      end
+
+      // D = Am 2^8 - z0 conj(C)
+      M_LAG: begin
+        next_operation.accumulate = item[0];
+        case (item[1:0])
+          2'd0: begin
+            next_operation.right = 25'(filtered_q[0]);
+            next_operation.value = 18'(totals.c_q);
+            next_operation.addend = 41'(totals.am_i) <<< 8;
+          end
+          2'd1: begin
+            next_operation.right = 25'(filtered_i[0]);
+            next_operation.value = 18'(totals.c_i);
+            next_operation.destination = '{TO_LAG, 2'd0};
+          end
+          2'd2: begin
+            next_operation.left = 38'(filtered_i[0]);
+            next_operation.value = 18'(totals.c_q);
+            next_operation.addend = 41'(totals.am_q) <<< 8;
+          end
+          default: begin
+            next_operation.right = 25'(filtered_q[0]);
+            next_operation.value = 18'(totals.c_i);
+            next_operation.destination = '{TO_LAG, 2'd1};
+          end
+        endcase
+      end
+
+      // zp and zm = D / (2 N1)
+      P_OBSERVATION, M_OBSERVATION: begin
+        next_operation.left = lag[item[0]];
+        next_operation.last_pass = 2'd2;
+        next_operation.value = 18'(count_mantissa[1]);
+        next_operation.shift = 6'(count_exponent[1]) + 6'd17;
+        next_operation.destination = '{item[0] ? TO_FILTERED_Q : TO_FILTERED_I, (phase == P_OBSERVATION) ? 2'd1 : 2'd2};
+      end
+
+      // Pp = usat(P + Q, 24)
+      PREDICT: begin
+        next_operation.left = 38'(variance[tap]);
+        next_operation.value = 18'd1;
+        next_operation.addend = 41'(noise.process_noise[tap]);
+        next_operation.destination = '{TO_PREDICTED, tap};
+      end
+
+      // reciprocal(Pp + R) for the gain, reciprocal(Pp) for the smoother
+      GAIN_RECIPROCALS: begin
+        next_operation.left = 38'(predicted[tap]);
+        if (part == 2'd0) begin
+          next_operation.right = 25'(noise.observation_noise[tap]);
+          next_operation.destination = '{TO_GAIN, tap};
+        end else begin
+          next_operation.destination = '{TO_SMOOTHER, tap};
+        end
+      end
+
+      // K = min(rnd(Pp ys, es), 1), G = min(rnd(P yp, ep), 1)
+      GAINS: begin
+        if (part == 2'd0) begin
+          next_operation.left = 38'(predicted[tap]);
+          next_operation.value = 18'(gain[tap]);
+          next_operation.shift = 6'(gain_exponent[tap]);
+          next_operation.destination = '{TO_GAIN, tap};
+        end else begin
+          next_operation.left = 38'(variance[tap]);
+          next_operation.value = 18'(smoother_gain[tap]);
+          next_operation.shift = 6'(smoother_exponent[tap]);
+          next_operation.destination = '{TO_SMOOTHER, tap};
+        end
+      end
+
+      // xn = x + rnd(K (z - x), 16) and Pn = rnd(Pp (1 - K), 16)
+      UPDATE: begin
+        next_operation.value = 18'(gain[tap]);
+        next_operation.shift = 6'd16;
+        if (part == 2'd2) begin
+          next_operation.right = 25'(predicted[tap]);
+          next_operation.addend = 41'(predicted[tap]) <<< 16;
+          next_operation.destination = '{TO_VARIANCE, tap};
+        end else begin
+          next_operation.left = 38'(part[0] ? filtered_q[tap] : filtered_i[tap]);
+          next_operation.right = 25'(part[0] ? state_q[tap] : state_i[tap]);
+          next_operation.addend = 41'(part[0] ? state_q[tap] : state_i[tap]) <<< 16;
+          next_operation.destination = '{part[0] ? TO_FILTERED_Q : TO_FILTERED_I, tap};
+        end
+      end
+
+      // xs = x + rnd(G (xn - x), 16)
+      SMOOTH: begin
+        next_operation.value = 18'(smoother_gain[tap]);
+        next_operation.shift = 6'd16;
+        next_operation.left = 38'(part[0] ? filtered_q[tap] : filtered_i[tap]);
+        next_operation.right = 25'(part[0] ? state_q[tap] : state_i[tap]);
+        next_operation.addend = 41'(part[0] ? state_q[tap] : state_i[tap]) <<< 16;
+        next_operation.destination = '{part[0] ? TO_STATE_Q : TO_STATE_I, tap};
+      end
+
+      default: begin
+      end
+    endcase
+  end
+
+  // Operation register
+  assign operation_taken = operation_valid && (operation.multiply ? multiply_ready : reciprocal_ready);
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      operation_valid <= 1'b0;
+    end else if (issue) begin
+      operation_valid <= 1'b1;
+    end else if (operation_taken) begin
+      operation_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge datapath_clock) begin
     if (issue) begin
-      case (phase)
-        COUNT_RECIPROCALS: begin
-          reciprocal_issue = 1'b1;
-          divisor = item[0] ? 32'(totals.n1) : 32'(totals.n0);
-        end
-
-        // z0 = A0 / (2 N0)
-        CPE_OBSERVATION: begin
-          multiply_issue = 1'b1;
-          operand_left = item[0] ? totals.a0_q : totals.a0_i;
-          operand_value = 18'(count_mantissa[0]);
-          shift = 6'(count_exponent[0]) + 6'd9;
-          destination = '{item[0] ? TO_FILTERED_Q : TO_FILTERED_I, 2'd0};
-        end
-
-        // D = Ap 2^8 - z0 C, each component from two products in a row
-        P_LAG: begin
-          multiply_issue = 1'b1;
-          accumulate = item[0];
-          case (item[1:0])
-            2'd0: begin
-              operand_left = 26'(filtered_q[0]);
-              operand_value = 18'(totals.c_q);
-              operand_c = 41'(totals.ap_i) <<< 8;
-            end
-            2'd1: begin
-              operand_left = 26'(filtered_i[0]);
-              operand_value = 18'(totals.c_i);
-              negate = 1'b1;
-              destination = '{TO_LAG, 2'd0};
-            end
-            2'd2: begin
-              operand_left = 26'(filtered_i[0]);
-              operand_value = 18'(totals.c_q);
-              negate = 1'b1;
-              operand_c = 41'(totals.ap_q) <<< 8;
-            end
-            default: begin
-              operand_left = 26'(filtered_q[0]);
-              operand_value = 18'(totals.c_i);
-              negate = 1'b1;
-              destination = '{TO_LAG, 2'd1};
-            end
-          endcase
-        end
-
-        // D = Am 2^8 - z0 conj(C)
-        M_LAG: begin
-          multiply_issue = 1'b1;
-          accumulate = item[0];
-          case (item[1:0])
-            2'd0: begin
-              operand_left = 26'(filtered_q[0]);
-              operand_value = 18'(totals.c_q);
-              negate = 1'b1;
-              operand_c = 41'(totals.am_i) <<< 8;
-            end
-            2'd1: begin
-              operand_left = 26'(filtered_i[0]);
-              operand_value = 18'(totals.c_i);
-              negate = 1'b1;
-              destination = '{TO_LAG, 2'd0};
-            end
-            2'd2: begin
-              operand_left = 26'(filtered_i[0]);
-              operand_value = 18'(totals.c_q);
-              operand_c = 41'(totals.am_q) <<< 8;
-            end
-            default: begin
-              operand_left = 26'(filtered_q[0]);
-              operand_value = 18'(totals.c_i);
-              negate = 1'b1;
-              destination = '{TO_LAG, 2'd1};
-            end
-          endcase
-        end
-
-        // zp and zm = D / (2 N1)
-        P_OBSERVATION, M_OBSERVATION: begin
-          multiply_issue = 1'b1;
-          use_lag = 1'b1;
-          last_pass = 2'd2;
-          operand_value = 18'(count_mantissa[1]);
-          shift = 6'(count_exponent[1]) + 6'd17;
-          destination = '{item[0] ? TO_FILTERED_Q : TO_FILTERED_I, (phase == P_OBSERVATION) ? 2'd1 : 2'd2};
-        end
-
-        // Pp = usat(P + Q, 24)
-        PREDICT: begin
-          multiply_issue = 1'b1;
-          operand_left = 26'(variance[tap]);
-          operand_value = 18'd1;
-          operand_c = 41'(noise.process_noise[tap]);
-          destination = '{TO_PREDICTED, tap};
-        end
-
-        // reciprocal(Pp + R) for the gain, reciprocal(Pp) for the smoother
-        GAIN_RECIPROCALS: begin
-          reciprocal_issue = 1'b1;
-          if (part == 2'd0) begin
-            divisor = 32'(predicted[tap]) + 32'(noise.observation_noise[tap]);
-            reciprocal_destination = '{TO_GAIN, tap};
-          end else begin
-            divisor = 32'(predicted[tap]);
-            reciprocal_destination = '{TO_SMOOTHER, tap};
-          end
-        end
-
-        // K = min(rnd(Pp ys, es), 1), G = min(rnd(P yp, ep), 1)
-        GAINS: begin
-          multiply_issue = 1'b1;
-          if (part == 2'd0) begin
-            operand_left = 26'(predicted[tap]);
-            operand_value = 18'(gain[tap]);
-            shift = 6'(gain_exponent[tap]);
-            destination = '{TO_GAIN, tap};
-          end else begin
-            operand_left = 26'(variance[tap]);
-            operand_value = 18'(smoother_gain[tap]);
-            shift = 6'(smoother_exponent[tap]);
-            destination = '{TO_SMOOTHER, tap};
-          end
-        end
-
-        // xn = x + rnd(K (z - x), 16) and Pn = rnd(Pp (1 - K), 16)
-        UPDATE: begin
-          multiply_issue = 1'b1;
-          operand_value = 18'(gain[tap]);
-          shift = 6'd16;
-          if (part == 2'd2) begin
-            operand_left = 26'(predicted[tap]);
-            negate = 1'b1;
-            operand_c = 41'(predicted[tap]) <<< 16;
-            destination = '{TO_VARIANCE, tap};
-          end else begin
-            use_difference = 1'b1;
-            operand_c = 41'(part[0] ? state_q[tap] : state_i[tap]) <<< 16;
-            destination = '{part[0] ? TO_FILTERED_Q : TO_FILTERED_I, tap};
-          end
-        end
-
-        // xs = x + rnd(G (xn - x), 16)
-        SMOOTH: begin
-          multiply_issue = 1'b1;
-          operand_value = 18'(smoother_gain[tap]);
-          shift = 6'd16;
-          use_difference = 1'b1;
-          operand_c = 41'(part[0] ? state_q[tap] : state_i[tap]) <<< 16;
-          destination = '{part[0] ? TO_STATE_Q : TO_STATE_I, tap};
-        end
-
-        default: begin
-        end
-      endcase
+      operation <= next_operation;
     end
   end
 
-  // z - x for the update and xn - x for the smoothing, selected by part and tap
-  assign difference = part[0] ? 25'(filtered_q[tap]) - 25'(state_q[tap]) : 25'(filtered_i[tap]) - 25'(state_i[tap]);
+  assign multiply_issue = operation_valid && operation.multiply;
+  assign reciprocal_issue = operation_valid && !operation.multiply;
 
-  always_comb begin
-    if (use_lag) begin
-      operand_a = lag[item[0]];
-    end else if (use_difference) begin
-      operand_a = 38'(difference);
-    end else begin
-      operand_a = 38'(operand_left);
-    end
-  end
+  // left - right as ~(~left + right)
+  prefix_adder #(
+    .WIDTH (38)
+  ) difference_adder (
+    .addend_a (~operation.left),
+    .addend_b (38'(operation.right)),
+    .sum      (inverted_difference)
+  );
 
-  assign operand_b = negate ? -operand_value : operand_value;
-  assign operation_tag = '{destination, shift};
+  assign operand_a = ~inverted_difference;
+
+  prefix_adder #(
+    .WIDTH (25)
+  ) divisor_adder (
+    .addend_a (25'(operation.left[23:0])),
+    .addend_b (25'(operation.right[23:0])),
+    .sum      (divisor_sum)
+  );
+
+  assign operation_tag = '{operation.destination, operation.shift};
 
   // Multiplier, shift and write-back
   serial_multiplier #(
@@ -506,7 +512,6 @@ module kalman_tracker
     .B_WIDTH   (18),
     .C_WIDTH   (41),
     .A_SLICE   (13),
-    .B_SLICE   (6),
     .P_WIDTH   (56),
     .TAG_WIDTH ($bits(operation_tag_t))
   ) product_unit (
@@ -515,10 +520,10 @@ module kalman_tracker
     .in_valid     (multiply_issue),
     .in_ready     (multiply_ready),
     .multiplicand (operand_a),
-    .multiplier   (operand_b),
-    .addend       (operand_c),
-    .accumulate   (accumulate),
-    .last_pass    (last_pass),
+    .multiplier   (operation.value),
+    .addend       (operation.addend),
+    .accumulate   (operation.accumulate),
+    .last_pass    (operation.last_pass),
     .in_tag       (operation_tag),
     .out_valid    (product_valid),
     .product      (product),
@@ -562,8 +567,8 @@ module kalman_tracker
     .reset     (reset),
     .in_valid  (reciprocal_issue),
     .in_ready  (reciprocal_ready),
-    .divisor   (divisor),
-    .in_tag    (reciprocal_destination),
+    .divisor   (32'(divisor_sum)),
+    .in_tag    (operation.destination),
     .out_valid (reciprocal_valid),
     .mantissa  (reciprocal_mantissa),
     .exponent  (reciprocal_exponent),

@@ -3,9 +3,9 @@
 // The unit returns a mantissa y (Q1.16) and an exponent e with 1/d close to
 // y 2^(-16-e). It normalizes d to u = 2^23 + f, looks up the seed y0, forms
 // c = 2^16 - t with t = rnd(u y0, 23), and returns y0 + rnd(y0 c, 16), which
-// equals rnd(y0 (2^17 - t), 16). The three products share one multiplier, so
-// a divisor can enter every second or third cycle and its result leaves ten
-// cycles later with its tag.
+// equals rnd(y0 (2^17 - t), 16). The three products share one pipelined
+// multiplier, so a divisor can enter every second or third cycle and its
+// result leaves twelve cycles later with its tag.
 module reciprocal
   #(
     parameter int TAG_WIDTH = 1
@@ -23,7 +23,7 @@ module reciprocal
     output logic [TAG_WIDTH-1:0] out_tag
   );
 
-  localparam int LATENCY = 10;
+  localparam int LATENCY = 12;
 
   // Seed table, 2^23 / (129 + 2i) rounded half up
   function automatic logic [63:0][15:0] seed_values();
@@ -38,21 +38,39 @@ module reciprocal
 
   logic [LATENCY:1]     valid;
   logic [TAG_WIDTH-1:0] tag [1:LATENCY-1];
-  logic [4:0]           exponent_stage [2:LATENCY-1];
-  logic [15:0]          seed [3:LATENCY-1];
-  logic signed [10:0]   correction [6:7];
+  logic [4:0]           exponent_stage [3:LATENCY-1];
+  logic [15:0]          seed [4:LATENCY-1];
 
   logic [31:0]         divisor_1;
+  logic [31:0]         coarse;
+  logic [1:0]          coarse_zeros;
+  logic [31:0]         coarse_2;
+  logic [1:0]          coarse_zeros_2;
   logic [31:0]         normalized;
   logic [4:0]          leading_zeros;
-  logic [22:0]         fraction_2;
-  logic [10:0]         fraction_3;
+  logic [22:0]         fraction_3;
+  logic [15:0]         table_seed;
+  logic [10:0]         fraction_4;
+  logic [15:0]         low_product_7;
+  logic [10:0]         estimate_8;
+  logic signed [10:0]  correction;
+
+  logic                multiply_issue;
+  logic                multiply_ready;
+  logic signed [16:0]  factor_seed;
   logic signed [12:0]  factor;
-  logic [15:0]         factor_seed;
-  logic signed [29:0]  core_result;
-  logic [15:0]         low_product_5;
-  logic [16:0]         estimate_offset;
+  logic                product_valid;
+  logic signed [29:0]  product;
+  logic                product_tag;
+
+  logic [3:0][21:0]    estimate_rows;
+  logic [1:0][21:0]    estimate_sum;
+  logic [21:0]         estimate_total;
+  logic [2:0][17:0]    refine_rows;
+  logic [1:0][17:0]    refine_sum;
   logic [17:0]         refined;
+  logic                unused_product;
+  logic                unused_estimate;
 
   // The multiplier serves a divisor 3, 4 and 8 cycles after it enters, so a new
   // divisor must not follow one by 1, 4 or 5 cycles.
@@ -74,13 +92,13 @@ module reciprocal
     for (int s = 2; s < LATENCY; s++) begin
       tag[s] <= tag[s-1];
     end
-    for (int s = 3; s < LATENCY; s++) begin
+    for (int s = 4; s < LATENCY; s++) begin
       exponent_stage[s] <= exponent_stage[s-1];
     end
-    for (int s = 4; s < LATENCY; s++) begin
+    seed[4] <= table_seed;
+    for (int s = 5; s < LATENCY; s++) begin
       seed[s] <= seed[s-1];
     end
-    correction[7] <= correction[6];
   end
 
   // Stage 1, input
@@ -88,20 +106,30 @@ module reciprocal
     divisor_1 <= divisor;
   end
 
-  // Leading-one normalization. A divisor of zero leaves bit 31 clear and all
-  // five shifts taken, so forcing bit 23 of u and inverting the count gives the
-  // result of a divisor of one.
+  // Leading-one normalization over two stages, the 16- and 8-bit steps first.
+  // A divisor of zero leaves bit 31 clear and all five shifts taken, so forcing
+  // bit 23 of u and inverting the count gives the result of a divisor of one.
   always_comb begin
-    normalized = divisor_1;
-    leading_zeros = '0;
-    if (normalized[31:16] == '0) begin
-      normalized = normalized << 16;
-      leading_zeros[4] = 1'b1;
+    coarse = divisor_1;
+    coarse_zeros = '0;
+    if (coarse[31:16] == '0) begin
+      coarse = coarse << 16;
+      coarse_zeros[1] = 1'b1;
     end
-    if (normalized[31:24] == '0) begin
-      normalized = normalized << 8;
-      leading_zeros[3] = 1'b1;
+    if (coarse[31:24] == '0) begin
+      coarse = coarse << 8;
+      coarse_zeros[0] = 1'b1;
     end
+  end
+
+  always_ff @(posedge clock) begin
+    coarse_2 <= coarse;
+    coarse_zeros_2 <= coarse_zeros;
+  end
+
+  always_comb begin
+    normalized = coarse_2;
+    leading_zeros = {coarse_zeros_2, 3'b000};
     if (normalized[31:28] == '0) begin
       normalized = normalized << 4;
       leading_zeros[2] = 1'b1;
@@ -116,52 +144,118 @@ module reciprocal
     end
   end
 
-  // Stage 2, fraction f of u
+  // Stage 3, fraction f of u
   always_ff @(posedge clock) begin
-    fraction_2 <= normalized[30:8];
-    exponent_stage[2] <= ~leading_zeros;
+    fraction_3 <= normalized[30:8];
+    exponent_stage[3] <= ~leading_zeros;
   end
 
-  // Stage 3, seed
+  // Seed, looked up in stage 3
+  assign table_seed = SEED[fraction_3[22:17]];
+
   always_ff @(posedge clock) begin
-    fraction_3 <= fraction_2[22:12];
-    seed[3] <= SEED[fraction_2[22:17]];
+    fraction_4 <= fraction_3[22:12];
   end
 
-  // Shared multiplier. Its operands are chosen a cycle ahead into registers:
-  // the low half of f with y0, the high half of f with y0, then c with y0.
-  always_ff @(posedge clock) begin
-    if (valid[2]) begin
-      factor <= $signed({1'b0, fraction_2[11:0]});
-      factor_seed <= SEED[fraction_2[22:17]];
-    end else if (valid[3]) begin
-      factor <= $signed({2'b00, fraction_3});
-      factor_seed <= seed[3];
+  // Shared multiplier: the low half of f with y0 in stage 3, the high half of f
+  // with y0 in stage 4, then c with y0 in stage 8. Each product is ready three
+  // stages after its operands.
+  assign multiply_issue = valid[3] || valid[4] || valid[8];
+
+  always_comb begin
+    if (valid[3]) begin
+      factor_seed = $signed({1'b0, table_seed});
+      factor = $signed({1'b0, fraction_3[11:0]});
+    end else if (valid[4]) begin
+      factor_seed = $signed({1'b0, seed[4]});
+      factor = $signed({2'b00, fraction_4});
     end else begin
-      factor <= 13'(correction[7]);
-      factor_seed <= seed[7];
+      factor_seed = $signed({1'b0, seed[8]});
+      factor = 13'(correction);
     end
   end
 
-  always_ff @(posedge clock) begin
-    core_result <= factor * $signed({1'b0, factor_seed});
-  end
+  serial_multiplier #(
+    .A_WIDTH   (17),
+    .B_WIDTH   (13),
+    .C_WIDTH   (1),
+    .A_SLICE   (17),
+    .P_WIDTH   (30),
+    .TAG_WIDTH (1)
+  ) product_unit (
+    .clock        (clock),
+    .reset        (reset),
+    .in_valid     (multiply_issue),
+    .in_ready     (multiply_ready),
+    .multiplicand (factor_seed),
+    .multiplier   (factor),
+    .addend       (1'b0),
+    .accumulate   (1'b0),
+    .last_pass    (1'b0),
+    .in_tag       (1'b0),
+    .out_valid    (product_valid),
+    .product      (product),
+    .out_tag      (product_tag)
+  );
 
-  // Stage 5, keep the low product. Its low 12 bits cannot carry into bit 23
+  // The schedule alone tells when a product is ready
+  assign unused_product = ^{multiply_ready, product_valid, product_tag};
+
+  // Stage 7, keep the low product. Its low 12 bits cannot carry into bit 23
   // of f y0 + 2^22, so they are dropped.
   always_ff @(posedge clock) begin
-    low_product_5 <= core_result[27:12];
+    low_product_7 <= product[27:12];
   end
 
-  // Stage 6, c = 2^16 - t with t = y0 + rnd(f y0, 23), within plus or minus 508
-  assign estimate_offset = 17'((28'(core_result[26:0]) + 28'(low_product_5) + 28'(1 << 10)) >> 11);
+  // Stage 8, y0 + rnd(f y0, 23) modulo 2^11, from bits 21 to 11 of
+  // y0 2^11 + (high product) + (low product) / 2^12 + 2^10
+  assign estimate_rows = {22'(seed[7]) << 11, product[21:0], 22'(low_product_7), 22'(1 << 10)};
+
+  carry_save_tree #(
+    .WIDTH       (22),
+    .ROWS        (4),
+    .OUTPUT_ROWS (2)
+  ) estimate_tree (
+    .rows   (estimate_rows),
+    .result (estimate_sum)
+  );
+
+  prefix_adder #(
+    .WIDTH (22)
+  ) estimate_adder (
+    .addend_a (estimate_sum[0]),
+    .addend_b (estimate_sum[1]),
+    .sum      (estimate_total)
+  );
+
+  assign unused_estimate = ^estimate_total[10:0];
 
   always_ff @(posedge clock) begin
-    correction[6] <= 11'(18'h10000 - 18'(seed[5]) - 18'(estimate_offset));
+    estimate_8 <= estimate_total[21:11];
   end
 
-  // Stage 10, y = min(y0 + rnd(y0 c, 16), 65536)
-  assign refined = 18'(seed[LATENCY-1]) + 18'($signed(core_result[29:16])) + 18'(core_result[15]);
+  // c = 2^16 - t lies within plus or minus 508, so 11 bits of -t give it
+  assign correction = $signed(-estimate_8);
+
+  // Stage 12, y = min(y0 + rnd(y0 c, 16), 65536)
+  assign refine_rows = {18'(seed[LATENCY-1]), 18'($signed(product[29:16])), 18'(product[15])};
+
+  carry_save_tree #(
+    .WIDTH       (18),
+    .ROWS        (3),
+    .OUTPUT_ROWS (2)
+  ) refine_tree (
+    .rows   (refine_rows),
+    .result (refine_sum)
+  );
+
+  prefix_adder #(
+    .WIDTH (18)
+  ) refine_adder (
+    .addend_a (refine_sum[0]),
+    .addend_b (refine_sum[1]),
+    .sum      (refined)
+  );
 
   always_ff @(posedge clock) begin
     if (refined > 18'd65536) begin

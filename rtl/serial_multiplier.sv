@@ -2,17 +2,17 @@
 //
 // The unit forms multiplicand * multiplier + addend one multiplicand slice per
 // cycle, lowest slice first, and takes the next operation in the last pass of
-// the current one. Stage 2 forms the partial products of one slice, and stage 3
-// adds them to the accumulator shifted right by one slice and retires its low
-// bits. With accumulate set, the previous product replaces the addend, so two
-// operations in a row give a sum of two products.
+// the current one. Stage 2 reduces the slice times the whole multiplier, with
+// the addend's slice, to carry-save rows, and stage 3 adds them to the
+// accumulator shifted down one slice and retires its low bits. With accumulate
+// set, the previous product replaces the addend, so two operations in a row
+// give a sum of two products.
 module serial_multiplier
   #(
     parameter int A_WIDTH = 38,
     parameter int B_WIDTH = 18,
     parameter int C_WIDTH = 41,
     parameter int A_SLICE = 13,
-    parameter int B_SLICE = 18,
     parameter int P_WIDTH = 56,
     parameter int TAG_WIDTH = 1,
     localparam int A_SLICES = (A_WIDTH + A_SLICE - 1) / A_SLICE,
@@ -37,60 +37,44 @@ module serial_multiplier
   // An operation that ends before the last slice must have a multiplicand that
   // fits (last_pass + 1) * A_SLICE + 1 signed bits, and a product that fits the
   // accumulator and the slices retired before it.
-  localparam int B_SLICES = (B_WIDTH + B_SLICE - 1) / B_SLICE;
   localparam int A_EXTENDED = A_SLICES * A_SLICE;
-  localparam int B_EXTENDED = B_SLICES * B_SLICE;
-  localparam int PARTIAL_WIDTH = A_SLICE + B_SLICE + 2;
   localparam int LOW_WIDTH = A_SLICE * (A_SLICES - 1);
   localparam int TOP_WIDTH = P_WIDTH - LOW_WIDTH;
-  localparam int RANGE_WIDTH = A_SLICE + B_EXTENDED + 2;
+  localparam int RANGE_WIDTH = A_SLICE + B_WIDTH + 2;
   localparam int ACCUMULATOR_WIDTH = TOP_WIDTH > RANGE_WIDTH ? TOP_WIDTH : RANGE_WIDTH;
-  localparam int ROWS = B_SLICES + 2;
+  localparam int PASS_ROWS = B_WIDTH + 1;
+  localparam logic [ACCUMULATOR_WIDTH-1:0] SLICE_MASK = ACCUMULATOR_WIDTH'((1 << A_SLICE) - 1);
+
+  typedef logic [ACCUMULATOR_WIDTH-1:0] row_t;
 
   // Stage 1, operation
   logic                                active;
   logic [PASS_WIDTH-1:0]               pass;
   logic                                final_pass;
   logic signed [A_EXTENDED:0]          multiplicand_1;
-  logic signed [B_EXTENDED-1:0]        multiplier_1;
+  logic signed [B_WIDTH-1:0]           multiplier_1;
   logic signed [C_WIDTH-1:0]           addend_1;
   logic                                accumulate_1;
   logic [PASS_WIDTH-1:0]               last_pass_1;
   logic [TAG_WIDTH-1:0]                tag_1;
 
-  // Stage 2, partial products of one pass
+  // Stage 2, carry-save rows of one pass
   logic signed [A_SLICE:0]             factor_a;
-  logic signed [PARTIAL_WIDTH-1:0]     partial [B_SLICES];
-  logic signed [ACCUMULATOR_WIDTH-1:0] addend_2;
+  row_t                                factor_row;
+  logic [PASS_ROWS-1:0][ACCUMULATOR_WIDTH-1:0] pass_rows;
+  logic [1:0][ACCUMULATOR_WIDTH-1:0]   pass_sum;
+  logic [1:0][ACCUMULATOR_WIDTH-1:0]   partial;
   logic                                valid_2;
   logic                                first_2;
   logic                                final_2;
   logic                                accumulate_2;
-  logic [PASS_WIDTH-1:0]               pass_2;
   logic [TAG_WIDTH-1:0]                tag_2;
 
   // Stage 3, accumulation
-  logic [ACCUMULATOR_WIDTH-1:0]        rows [ROWS];
-  logic [ACCUMULATOR_WIDTH-1:0]        sum;
-  logic [ACCUMULATOR_WIDTH-1:0]        carry;
-  logic [ACCUMULATOR_WIDTH-1:0]        next_sum;
+  logic [3:0][ACCUMULATOR_WIDTH-1:0]   accumulation_rows;
+  logic [1:0][ACCUMULATOR_WIDTH-1:0]   accumulation_sum;
   logic signed [ACCUMULATOR_WIDTH-1:0] accumulator;
   logic signed [ACCUMULATOR_WIDTH-1:0] total;
-
-  // Part of a P_WIDTH value that a pass adds: one unsigned slice, or on the
-  // last pass everything from that slice up, with its sign
-  function automatic logic signed [ACCUMULATOR_WIDTH-1:0] pass_slice(
-      input logic signed [P_WIDTH-1:0] value,
-      input logic [PASS_WIDTH-1:0]     index,
-      input logic                      last);
-    logic signed [ACCUMULATOR_WIDTH-1:0] shifted;
-    shifted = ACCUMULATOR_WIDTH'(value >>> (32'(index) * A_SLICE));
-    if (last) begin
-      pass_slice = shifted;
-    end else begin
-      pass_slice = shifted & ACCUMULATOR_WIDTH'((1 << A_SLICE) - 1);
-    end
-  endfunction
 
   assign final_pass = active && (pass == last_pass_1);
   assign in_ready = !active || final_pass;
@@ -109,18 +93,20 @@ module serial_multiplier
     end
   end
 
+  // Multiplicand and addend move down one slice a pass
   always_ff @(posedge clock) begin
     if (in_valid && in_ready) begin
       multiplicand_1 <= (A_EXTENDED + 1)'(multiplicand);
+      addend_1 <= addend;
     end else if (active) begin
       multiplicand_1 <= multiplicand_1 >>> A_SLICE;
+      addend_1 <= addend_1 >>> A_SLICE;
     end
   end
 
   always_ff @(posedge clock) begin
     if (in_valid && in_ready) begin
-      multiplier_1 <= B_EXTENDED'(multiplier);
-      addend_1 <= addend;
+      multiplier_1 <= multiplier;
       accumulate_1 <= accumulate;
       last_pass_1 <= last_pass;
       tag_1 <= in_tag;
@@ -130,22 +116,32 @@ module serial_multiplier
   // Multiplicand slice of this pass. The last pass of an operation carries the
   // sign, which is the bit above its slice.
   assign factor_a = $signed({final_pass && multiplicand_1[A_SLICE], multiplicand_1[A_SLICE-1:0]});
+  assign factor_row = ACCUMULATOR_WIDTH'(factor_a);
 
-  for (genvar j = 0; j < B_SLICES; j++) begin : slice_b
-    logic signed [B_SLICE:0] factor_b;
-
-    if (j == B_SLICES - 1) begin : signed_b
-      assign factor_b = $signed({multiplier_1[B_EXTENDED-1], multiplier_1[j*B_SLICE +: B_SLICE]});
-    end else begin : unsigned_b
-      assign factor_b = $signed({1'b0, multiplier_1[j*B_SLICE +: B_SLICE]});
+  // One row per multiplier bit. The top bit weighs -2^(B_WIDTH-1), so its row
+  // is inverted and the one that completes the negation enters bit 0 of row 1,
+  // which is always clear. The last row is the addend's part of this pass.
+  always_comb begin
+    for (int j = 0; j < B_WIDTH - 1; j++) begin
+      pass_rows[j] = multiplier_1[j] ? factor_row << j : '0;
     end
-
-    always_ff @(posedge clock) begin
-      partial[j] <= PARTIAL_WIDTH'(factor_a * factor_b);
+    pass_rows[B_WIDTH-1] = multiplier_1[B_WIDTH-1] ? ~(factor_row << (B_WIDTH - 1)) : '0;
+    pass_rows[1][0] = multiplier_1[B_WIDTH-1];
+    if (final_pass) begin
+      pass_rows[B_WIDTH] = ACCUMULATOR_WIDTH'(addend_1);
+    end else begin
+      pass_rows[B_WIDTH] = ACCUMULATOR_WIDTH'(addend_1) & SLICE_MASK;
     end
-
-    assign rows[j] = ACCUMULATOR_WIDTH'(partial[j]) << (j * B_SLICE);
   end
+
+  carry_save_tree #(
+    .WIDTH       (ACCUMULATOR_WIDTH),
+    .ROWS        (PASS_ROWS),
+    .OUTPUT_ROWS (2)
+  ) pass_tree (
+    .rows   (pass_rows),
+    .result (pass_sum)
+  );
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -156,31 +152,44 @@ module serial_multiplier
   end
 
   always_ff @(posedge clock) begin
-    addend_2 <= pass_slice(P_WIDTH'(addend_1), pass, final_pass);
+    partial <= pass_sum;
     first_2 <= (pass == '0);
     final_2 <= final_pass;
     accumulate_2 <= accumulate_1;
-    pass_2 <= pass;
     tag_2 <= tag_1;
   end
 
-  // Stage 3, carry-save sum of the partial products, the shifted accumulator
-  // and the addend slice
-  assign rows[B_SLICES] = first_2 ? '0 : ACCUMULATOR_WIDTH'(accumulator >>> A_SLICE);
-  assign rows[B_SLICES+1] = accumulate_2 ? pass_slice(product, pass_2, final_2) : addend_2;
+  // Stage 3, the pass in carry-save form, the shifted accumulator and, with
+  // accumulate, the slice of the previous product
+  assign accumulation_rows[1:0] = partial;
+  assign accumulation_rows[2] = first_2 ? '0 : ACCUMULATOR_WIDTH'(accumulator >>> A_SLICE);
 
   always_comb begin
-    sum = rows[0];
-    carry = rows[1];
-    next_sum = '0;
-    for (int r = 2; r < ROWS; r++) begin
-      next_sum = sum ^ carry ^ rows[r];
-      carry = ((sum & carry) | (sum & rows[r]) | (carry & rows[r])) << 1;
-      sum = next_sum;
+    if (!accumulate_2) begin
+      accumulation_rows[3] = '0;
+    end else if (final_2) begin
+      accumulation_rows[3] = ACCUMULATOR_WIDTH'(product);
+    end else begin
+      accumulation_rows[3] = ACCUMULATOR_WIDTH'(product) & SLICE_MASK;
     end
   end
 
-  assign total = sum + carry;
+  carry_save_tree #(
+    .WIDTH       (ACCUMULATOR_WIDTH),
+    .ROWS        (4),
+    .OUTPUT_ROWS (2)
+  ) accumulation_tree (
+    .rows   (accumulation_rows),
+    .result (accumulation_sum)
+  );
+
+  prefix_adder #(
+    .WIDTH (ACCUMULATOR_WIDTH)
+  ) accumulation_adder (
+    .addend_a (accumulation_sum[0]),
+    .addend_b (accumulation_sum[1]),
+    .sum      (total)
+  );
 
   always_ff @(posedge clock) begin
     if (valid_2) begin
@@ -197,10 +206,17 @@ module serial_multiplier
   end
 
   // Retired slices and product. The slices enter the low register from the
-  // top, so an operation that ends early leaves them in its upper part.
+  // top, so an operation that ends early leaves them in its upper part. While
+  // an accumulating operation runs, the product moves down one slice a pass,
+  // so each pass finds its slice of the previous product at the bottom.
   if (A_SLICES > 1) begin : retired
+    logic [PASS_WIDTH-1:0]                     pass_2;
     logic [LOW_WIDTH-1:0]                      low;
     logic signed [ACCUMULATOR_WIDTH+LOW_WIDTH-1:0] joined;
+
+    always_ff @(posedge clock) begin
+      pass_2 <= pass;
+    end
 
     assign joined = {total, low};
 
@@ -214,6 +230,8 @@ module serial_multiplier
       if (valid_2 && final_2) begin
         product <= P_WIDTH'(joined >>> ((A_SLICES - 1 - 32'(pass_2)) * A_SLICE));
         out_tag <= tag_2;
+      end else if (valid_2 && accumulate_2) begin
+        product <= product >>> A_SLICE;
       end
     end
   end else begin : whole

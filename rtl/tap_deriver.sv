@@ -72,6 +72,7 @@ module tap_deriver
   logic signed [25:0]  operand_left;
   logic signed [25:0]  operand_right;
   logic                use_ratio;
+  logic [26:0]         inverted_difference;
   logic signed [31:0]  operand_a;
   logic signed [23:0]  operand_b;
   logic [5:0]          shift;
@@ -368,7 +369,16 @@ module tap_deriver
     end
   end
 
-  assign operand_a = use_ratio ? ratio[item[2:0]] : 32'(27'(operand_left) - 27'(operand_right));
+  // left - right as ~(~left + right)
+  prefix_adder #(
+    .WIDTH (27)
+  ) difference_adder (
+    .addend_a (~27'(operand_left)),
+    .addend_b (27'(operand_right)),
+    .sum      (inverted_difference)
+  );
+
+  assign operand_a = use_ratio ? ratio[item[2:0]] : 32'($signed(~inverted_difference));
   assign operation_tag = '{destination, shift};
 
   // Multiplier, shift and write-back
@@ -377,7 +387,6 @@ module tap_deriver
     .B_WIDTH   (24),
     .C_WIDTH   (1),
     .A_SLICE   (16),
-    .B_SLICE   (8),
     .P_WIDTH   (56),
     .TAG_WIDTH ($bits(operation_tag_t))
   ) product_unit (
