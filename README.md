@@ -8,27 +8,28 @@ every tone of the delayed symbol. It is hardened as one flat ASAP7 block,
 `ussela_pnt`, at 1.0 GHz, with six 256x256 symbol buffers and one 256x64 tap
 store.
 
-![Placed block, run trial-b](runs/pictures/trial_placed.png)
+![Placed block, run place-c](runs/pictures/placed.png)
 
 The block is not signed off. The table gives each target of the
 specification with the latest measured figure and the run that made it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup at SS, 5% OCV, 30 ps uncertainty | >= 0 ps | -194.8 ps, ideal clock, placement | trial-b (81200ed) |
-| Accumulator loops, worst slack at SS | >= 0 ps, no exception | +156.8 ps, placement | trial-b (81200ed) |
-| Hold at SS, 8 ps uncertainty | >= 0 ps | +19.6 ps, placement | trial-b (81200ed) |
+| core_clk setup at SS, 5% OCV, 30 ps uncertainty | >= 0 ps | +73.8 ps, ideal clock, placement | place-c (c8d3b49) |
+| Accumulator loops, worst slack at SS | >= 0 ps, no exception | +126.7 ps, placement | place-c (c8d3b49) |
+| Hold at SS, 8 ps uncertainty | >= 0 ps | +19.2 ps, placement | place-c (c8d3b49) |
 | Hold at FF | >= 0 ps | not measured yet | |
 | core_clk insertion delay | <= 350 ps | not measured yet | |
 | core_clk skew | <= 80 ps | not measured yet | |
-| SLVT share | <= 28% | 0% | trial-b (81200ed) |
+| SLVT share | <= 28% | 0% | place-c (c8d3b49) |
 | Outline aspect ratio | <= 1.15 | 1.145 (208.4 x 238.7 um) | trial-b (81200ed) |
 | Starting utilization | 54% | 54.0% | trial-b (81200ed) |
 | Static IR drop per rail at SS | <= 3% | not measured yet | |
-| Ingress stall cycles, workload | 0 | 0 | bench, d7abb39 |
-| Drain cycles, workload | <= 8,920 | 6,684 | bench, d7abb39 |
-| Bench runs on the RTL | all pass | 12 of 12 | bench, d7abb39 |
-| Placed cells | about 49,000 | 79,444 logic cells | trial-b (81200ed) |
+| Ingress stall cycles, workload | 0 | 0 | bench, c8d3b49 |
+| Drain cycles, workload | <= 8,920 | 6,701 | bench, c8d3b49 |
+| Bench runs on the RTL | all pass | 12 of 12 | bench, c8d3b49 |
+| Mutants caught | 85% of 30, 70% of 20 control | 26 of 30, 19 of 20 | mutants, 75d98e2 |
+| Placed cells | about 49,000 | 81,104 logic cells | place-c (c8d3b49) |
 
 ## Tools
 
