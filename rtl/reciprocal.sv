@@ -5,7 +5,7 @@
 // c = 2^16 - t with t = rnd(u y0, 23), and returns y0 + rnd(y0 c, 16), which
 // equals rnd(y0 (2^17 - t), 16). The three products share one pipelined
 // multiplier, so a divisor can enter every second or third cycle and its
-// result leaves twelve cycles later with its tag.
+// result leaves thirteen cycles later with its tag.
 module reciprocal
   #(
     parameter int TAG_WIDTH = 1
@@ -23,7 +23,7 @@ module reciprocal
     output logic [TAG_WIDTH-1:0] out_tag
   );
 
-  localparam int LATENCY = 12;
+  localparam int LATENCY = 13;
 
   // Seed table, 2^23 / (129 + 2i) rounded half up
   function automatic logic [63:0][15:0] seed_values();
@@ -49,10 +49,10 @@ module reciprocal
   logic [31:0]         normalized;
   logic [4:0]          leading_zeros;
   logic [22:0]         fraction_3;
-  logic [15:0]         table_seed;
-  logic [10:0]         fraction_4;
-  logic [15:0]         low_product_7;
-  logic [10:0]         estimate_8;
+  logic [22:0]         fraction_4;
+  logic [10:0]         fraction_5;
+  logic [15:0]         low_product_8;
+  logic [10:0]         estimate_9;
   logic signed [10:0]  correction;
 
   logic                multiply_issue;
@@ -60,7 +60,7 @@ module reciprocal
   logic signed [16:0]  factor_seed;
   logic signed [12:0]  factor;
   logic                product_valid;
-  logic signed [29:0]  product;
+  logic signed [31:0]  product;
   logic                product_tag;
 
   logic [3:0][21:0]    estimate_rows;
@@ -72,7 +72,7 @@ module reciprocal
   logic                unused_product;
   logic                unused_estimate;
 
-  // The multiplier serves a divisor 3, 4 and 8 cycles after it enters, so a new
+  // The multiplier serves a divisor 4, 5 and 9 cycles after it enters, so a new
   // divisor must not follow one by 1, 4 or 5 cycles.
   assign in_ready = !(valid[1] || valid[4] || valid[5]);
   assign out_valid = valid[LATENCY];
@@ -95,7 +95,6 @@ module reciprocal
     for (int s = 4; s < LATENCY; s++) begin
       exponent_stage[s] <= exponent_stage[s-1];
     end
-    seed[4] <= table_seed;
     for (int s = 5; s < LATENCY; s++) begin
       seed[s] <= seed[s-1];
     end
@@ -150,27 +149,29 @@ module reciprocal
     exponent_stage[3] <= ~leading_zeros;
   end
 
-  // Seed, looked up in stage 3
-  assign table_seed = SEED[fraction_3[22:17]];
-
+  // Stage 4, seed. The seed is registered before any use, so synthesis finds
+  // no register that it could move back across the table into the
+  // normalization.
   always_ff @(posedge clock) begin
-    fraction_4 <= fraction_3[22:12];
+    seed[4] <= SEED[fraction_3[22:17]];
+    fraction_4 <= fraction_3;
+    fraction_5 <= fraction_4[22:12];
   end
 
-  // Shared multiplier: the low half of f with y0 in stage 3, the high half of f
-  // with y0 in stage 4, then c with y0 in stage 8. Each product is ready three
+  // Shared multiplier: the low half of f with y0 in stage 4, the high half of f
+  // with y0 in stage 5, then c with y0 in stage 9. Each product is ready three
   // stages after its operands.
-  assign multiply_issue = valid[3] || valid[4] || valid[8];
+  assign multiply_issue = valid[4] || valid[5] || valid[9];
 
   always_comb begin
-    if (valid[3]) begin
-      factor_seed = $signed({1'b0, table_seed});
-      factor = $signed({1'b0, fraction_3[11:0]});
-    end else if (valid[4]) begin
+    if (valid[4]) begin
       factor_seed = $signed({1'b0, seed[4]});
-      factor = $signed({2'b00, fraction_4});
+      factor = $signed({1'b0, fraction_4[11:0]});
+    end else if (valid[5]) begin
+      factor_seed = $signed({1'b0, seed[5]});
+      factor = $signed({2'b00, fraction_5});
     end else begin
-      factor_seed = $signed({1'b0, seed[8]});
+      factor_seed = $signed({1'b0, seed[9]});
       factor = 13'(correction);
     end
   end
@@ -180,7 +181,7 @@ module reciprocal
     .B_WIDTH   (13),
     .C_WIDTH   (1),
     .A_SLICE   (17),
-    .P_WIDTH   (30),
+    .P_WIDTH   (32),
     .TAG_WIDTH (1)
   ) product_unit (
     .clock        (clock),
@@ -198,18 +199,19 @@ module reciprocal
     .out_tag      (product_tag)
   );
 
-  // The schedule alone tells when a product is ready
-  assign unused_product = ^{multiply_ready, product_valid, product_tag};
+  // The schedule alone tells when a product is ready, and no product needs
+  // more than 30 bits
+  assign unused_product = ^{multiply_ready, product_valid, product_tag, product[31:30]};
 
-  // Stage 7, keep the low product. Its low 12 bits cannot carry into bit 23
+  // Stage 8, keep the low product. Its low 12 bits cannot carry into bit 23
   // of f y0 + 2^22, so they are dropped.
   always_ff @(posedge clock) begin
-    low_product_7 <= product[27:12];
+    low_product_8 <= product[27:12];
   end
 
-  // Stage 8, y0 + rnd(f y0, 23) modulo 2^11, from bits 21 to 11 of
+  // Stage 9, y0 + rnd(f y0, 23) modulo 2^11, from bits 21 to 11 of
   // y0 2^11 + (high product) + (low product) / 2^12 + 2^10
-  assign estimate_rows = {22'(seed[7]) << 11, product[21:0], 22'(low_product_7), 22'(1 << 10)};
+  assign estimate_rows = {22'(seed[8]) << 11, product[21:0], 22'(low_product_8), 22'(1 << 10)};
 
   carry_save_tree #(
     .WIDTH       (22),
@@ -231,13 +233,13 @@ module reciprocal
   assign unused_estimate = ^estimate_total[10:0];
 
   always_ff @(posedge clock) begin
-    estimate_8 <= estimate_total[21:11];
+    estimate_9 <= estimate_total[21:11];
   end
 
   // c = 2^16 - t lies within plus or minus 508, so 11 bits of -t give it
-  assign correction = $signed(-estimate_8);
+  assign correction = $signed(-estimate_9);
 
-  // Stage 12, y = min(y0 + rnd(y0 c, 16), 65536)
+  // Stage 13, y = min(y0 + rnd(y0 c, 16), 65536)
   assign refine_rows = {18'(seed[LATENCY-1]), 18'($signed(product[29:16])), 18'(product[15])};
 
   carry_save_tree #(

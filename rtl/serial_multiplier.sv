@@ -65,7 +65,6 @@ module serial_multiplier
   logic [1:0][ACCUMULATOR_WIDTH-1:0]   pass_sum;
   logic [1:0][ACCUMULATOR_WIDTH-1:0]   partial;
   logic                                valid_2;
-  logic                                first_2;
   logic                                final_2;
   logic                                accumulate_2;
   logic [TAG_WIDTH-1:0]                tag_2;
@@ -73,7 +72,6 @@ module serial_multiplier
   // Stage 3, accumulation
   logic [3:0][ACCUMULATOR_WIDTH-1:0]   accumulation_rows;
   logic [1:0][ACCUMULATOR_WIDTH-1:0]   accumulation_sum;
-  logic signed [ACCUMULATOR_WIDTH-1:0] accumulator;
   logic signed [ACCUMULATOR_WIDTH-1:0] total;
 
   assign final_pass = active && (pass == last_pass_1);
@@ -153,7 +151,6 @@ module serial_multiplier
 
   always_ff @(posedge clock) begin
     partial <= pass_sum;
-    first_2 <= (pass == '0);
     final_2 <= final_pass;
     accumulate_2 <= accumulate_1;
     tag_2 <= tag_1;
@@ -162,7 +159,6 @@ module serial_multiplier
   // Stage 3, the pass in carry-save form, the shifted accumulator and, with
   // accumulate, the slice of the previous product
   assign accumulation_rows[1:0] = partial;
-  assign accumulation_rows[2] = first_2 ? '0 : ACCUMULATOR_WIDTH'(accumulator >>> A_SLICE);
 
   always_comb begin
     if (!accumulate_2) begin
@@ -192,12 +188,6 @@ module serial_multiplier
   );
 
   always_ff @(posedge clock) begin
-    if (valid_2) begin
-      accumulator <= total;
-    end
-  end
-
-  always_ff @(posedge clock) begin
     if (reset) begin
       out_valid <= 1'b0;
     end else begin
@@ -205,17 +195,29 @@ module serial_multiplier
     end
   end
 
-  // Retired slices and product. The slices enter the low register from the
-  // top, so an operation that ends early leaves them in its upper part. While
-  // an accumulating operation runs, the product moves down one slice a pass,
-  // so each pass finds its slice of the previous product at the bottom.
+  // Accumulator, retired slices and product. The slices enter the low
+  // register from the top, so an operation that ends early leaves them in its
+  // upper part. While an accumulating operation runs, the product moves down
+  // one slice a pass, so each pass finds its slice of the previous product at
+  // the bottom.
   if (A_SLICES > 1) begin : retired
+    logic                                      first_2;
     logic [PASS_WIDTH-1:0]                     pass_2;
+    logic signed [ACCUMULATOR_WIDTH-1:0]       accumulator;
     logic [LOW_WIDTH-1:0]                      low;
     logic signed [ACCUMULATOR_WIDTH+LOW_WIDTH-1:0] joined;
 
     always_ff @(posedge clock) begin
+      first_2 <= (pass == '0);
       pass_2 <= pass;
+    end
+
+    assign accumulation_rows[2] = first_2 ? '0 : ACCUMULATOR_WIDTH'(accumulator >>> A_SLICE);
+
+    always_ff @(posedge clock) begin
+      if (valid_2) begin
+        accumulator <= total;
+      end
     end
 
     assign joined = {total, low};
@@ -235,6 +237,8 @@ module serial_multiplier
       end
     end
   end else begin : whole
+    assign accumulation_rows[2] = '0;
+
     always_ff @(posedge clock) begin
       if (valid_2 && final_2) begin
         product <= P_WIDTH'(total);

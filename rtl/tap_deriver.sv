@@ -63,21 +63,28 @@ module tap_deriver
   logic         datapath_clock;
   logic [15:0]  amplitude [2];
 
-  // Operation being issued
+  // Operation register
+  typedef struct packed {
+    logic               multiply;
+    logic signed [31:0] left;
+    logic signed [25:0] right;
+    logic signed [23:0] value;
+    logic               accumulate;
+    logic               last_pass;
+    logic [5:0]         shift;
+    destination_t       destination;
+  } operation_t;
+
+  operation_t          next_operation;
+  operation_t          operation;
+  logic                operation_valid;
+  logic                operation_taken;
   logic                multiply_issue;
+  logic                reciprocal_issue;
   logic                trp;
   logic                second;
-  logic                accumulate;
-  logic                last_pass;
-  logic signed [25:0]  operand_left;
-  logic signed [25:0]  operand_right;
-  logic                use_ratio;
-  logic [26:0]         inverted_difference;
+  logic [31:0]         inverted_difference;
   logic signed [31:0]  operand_a;
-  logic signed [23:0]  operand_b;
-  logic [5:0]          shift;
-  destination_t        destination;
-  logic                reciprocal_issue;
 
   // Multiplier and write-back
   typedef struct packed {
@@ -177,7 +184,7 @@ module tap_deriver
   end
 
   assign items_left = (phase_items != 5'd0) && (item != phase_items);
-  assign issue = items_left && ((phase == RECIPROCALS) ? reciprocal_ready : multiply_ready);
+  assign issue = items_left && (!operation_valid || operation_taken);
   assign completing = write_back || reciprocal_valid;
   assign phase_done = !items_left && ((in_flight == 4'd0) || ((in_flight == 4'd1) && completing));
   assign start = (phase == IDLE) && (&taps_valid) && !queue_valid;
@@ -191,7 +198,7 @@ module tap_deriver
       queue_valid <= 1'b0;
       config_taken <= 1'b0;
     end else begin
-      in_flight <= in_flight + 4'((multiply_issue || reciprocal_issue) ? 1 : 0) - 4'(completing ? 1 : 0);
+      in_flight <= in_flight + 4'(issue ? 1 : 0) - 4'(completing ? 1 : 0);
       config_taken <= start && taps_tag[0].slot_first;
 
       if (issue) begin
@@ -246,140 +253,154 @@ module tap_deriver
     end
   end
 
-  // Operation issue. Pairs of products issued in a row are summed, the second
-  // with accumulate set.
+  // Next operation, from the phase and the item. Pairs of products issued in
+  // a row are summed, the second with accumulate set. Each operation is
+  // registered before the subtraction that forms its multiplicand, so the
+  // item selects and the adder fall in different cycles.
   always_comb begin
-    multiply_issue = 1'b0;
+    next_operation = '0;
+    next_operation.multiply = (phase != RECIPROCALS);
+    next_operation.last_pass = 1'b1;
+    next_operation.destination = '{TO_NONE, 3'd0};
     trp = 1'b0;
     second = item[0];
-    accumulate = 1'b0;
-    last_pass = 1'b1;
-    operand_left = '0;
-    operand_right = '0;
-    use_ratio = 1'b0;
-    operand_b = '0;
-    shift = '0;
-    destination = '{TO_NONE, 3'd0};
-    reciprocal_issue = 1'b0;
 
-    if (issue) begin
-      case (phase)
-        // w = xs conj(x0) for items 0 to 15, |x0|^2 for items 16 to 19
-        PRODUCTS: begin
-          multiply_issue = 1'b1;
-          accumulate = second;
-          shift = 6'd16;
-          if (item[4]) begin
-            trp = item[1];
-            operand_left = 26'(second ? center_q[trp] : center_i[trp]);
-            operand_b = second ? center_q[trp] : center_i[trp];
-            destination = '{second ? TO_GAIN : TO_NONE, {2'd0, trp}};
-          end else begin
-            trp = item[2];
-            case ({item[1], second})
-              2'b00: begin
-                operand_left = 26'(side_i[trp][item[3]]);
-                operand_b = center_i[trp];
-              end
-              2'b01: begin
-                operand_left = 26'(side_q[trp][item[3]]);
-                operand_b = center_q[trp];
-              end
-              2'b10: begin
-                operand_left = 26'(side_q[trp][item[3]]);
-                operand_b = center_i[trp];
-              end
-              default: begin
-                operand_right = 26'(side_i[trp][item[3]]);
-                operand_b = center_q[trp];
-              end
-            endcase
-            destination = '{second ? TO_WIDE : TO_NONE, {trp, item[3], item[1]}};
-          end
-        end
-
-        RECIPROCALS: begin
-          reciprocal_issue = 1'b1;
-        end
-
-        // q = w' / |x0|^2 for items 0 to 7, g = A / |x0|^2 for items 8 and 9
-        SCALE: begin
-          multiply_issue = 1'b1;
-          if (item[3]) begin
-            trp = item[0];
-            last_pass = 1'b0;
-            operand_left = 26'(amplitude[trp]);
-            shift = 6'd8;
-            destination = '{TO_GAIN, {2'd0, trp}};
-          end else begin
-            trp = item[2];
-            use_ratio = 1'b1;
-            shift = 6'(inverse_exponent[trp]);
-            destination = '{TO_NARROW, item[2:0]};
-          end
-          operand_b = 24'(inverse_mantissa[trp]);
-        end
-
-        // c0 = g conj(x0)
-        CENTER: begin
-          multiply_issue = 1'b1;
+    case (phase)
+      // w = xs conj(x0) for items 0 to 15, |x0|^2 for items 16 to 19
+      PRODUCTS: begin
+        next_operation.accumulate = second;
+        next_operation.shift = 6'd16;
+        if (item[4]) begin
           trp = item[1];
-          shift = 6'(inverse_exponent[trp]) + 6'd6;
-          if (item[0]) begin
-            operand_right = 26'(gain[trp][24:0]);
-            operand_b = center_q[trp];
-          end else begin
-            operand_left = 26'(gain[trp][24:0]);
-            operand_b = center_i[trp];
-          end
-          destination = '{TO_CENTER, {1'b0, item[1:0]}};
-        end
-
-        // cs = -(q c0), with the center tap as the one-pass multiplicand
-        SIDE: begin
-          multiply_issue = 1'b1;
-          accumulate = second;
-          last_pass = 1'b0;
-          trp = item[3];
-          shift = 6'd17;
+          next_operation.left = 32'(second ? center_q[trp] : center_i[trp]);
+          next_operation.value = second ? center_q[trp] : center_i[trp];
+          next_operation.destination = '{second ? TO_GAIN : TO_NONE, {2'd0, trp}};
+        end else begin
+          trp = item[2];
           case ({item[1], second})
             2'b00: begin
-              operand_left = 26'(center[{trp, 1'b1}]);
-              operand_b = 24'(ratio[{item[3:2], 1'b1}]);
+              next_operation.left = 32'(side_i[trp][item[3]]);
+              next_operation.value = center_i[trp];
             end
             2'b01: begin
-              operand_right = 26'(center[{trp, 1'b0}]);
-              operand_b = 24'(ratio[{item[3:2], 1'b0}]);
+              next_operation.left = 32'(side_q[trp][item[3]]);
+              next_operation.value = center_q[trp];
             end
             2'b10: begin
-              operand_right = 26'(center[{trp, 1'b1}]);
-              operand_b = 24'(ratio[{item[3:2], 1'b0}]);
+              next_operation.left = 32'(side_q[trp][item[3]]);
+              next_operation.value = center_i[trp];
             end
             default: begin
-              operand_right = 26'(center[{trp, 1'b0}]);
-              operand_b = 24'(ratio[{item[3:2], 1'b1}]);
+              next_operation.right = 26'(side_i[trp][item[3]]);
+              next_operation.value = center_q[trp];
             end
           endcase
-          destination = '{second ? TO_SIDE : TO_NONE, {item[3:2], item[1]}};
+          next_operation.destination = '{second ? TO_WIDE : TO_NONE, {trp, item[3], item[1]}};
         end
+      end
 
-        default: begin
+      // reciprocal(|x0|^2), the TRP in the destination index
+      RECIPROCALS: begin
+        next_operation.left = gain[item[0]];
+        next_operation.destination = '{TO_NONE, {2'd0, item[0]}};
+      end
+
+      // q = w' / |x0|^2 for items 0 to 7, g = A / |x0|^2 for items 8 and 9
+      SCALE: begin
+        if (item[3]) begin
+          trp = item[0];
+          next_operation.last_pass = 1'b0;
+          next_operation.left = 32'(amplitude[trp]);
+          next_operation.shift = 6'd8;
+          next_operation.destination = '{TO_GAIN, {2'd0, trp}};
+        end else begin
+          trp = item[2];
+          next_operation.left = ratio[item[2:0]];
+          next_operation.shift = 6'(inverse_exponent[trp]);
+          next_operation.destination = '{TO_NARROW, item[2:0]};
         end
-      endcase
+        next_operation.value = 24'(inverse_mantissa[trp]);
+      end
+
+      // c0 = g conj(x0)
+      CENTER: begin
+        trp = item[1];
+        next_operation.shift = 6'(inverse_exponent[trp]) + 6'd6;
+        if (item[0]) begin
+          next_operation.right = 26'(gain[trp][24:0]);
+          next_operation.value = center_q[trp];
+        end else begin
+          next_operation.left = 32'(gain[trp][24:0]);
+          next_operation.value = center_i[trp];
+        end
+        next_operation.destination = '{TO_CENTER, {1'b0, item[1:0]}};
+      end
+
+      // cs = -(q c0), with the center tap as the one-pass multiplicand
+      SIDE: begin
+        next_operation.accumulate = second;
+        next_operation.last_pass = 1'b0;
+        trp = item[3];
+        next_operation.shift = 6'd17;
+        case ({item[1], second})
+          2'b00: begin
+            next_operation.left = 32'(center[{trp, 1'b1}]);
+            next_operation.value = 24'(ratio[{item[3:2], 1'b1}]);
+          end
+          2'b01: begin
+            next_operation.right = 26'(center[{trp, 1'b0}]);
+            next_operation.value = 24'(ratio[{item[3:2], 1'b0}]);
+          end
+          2'b10: begin
+            next_operation.right = 26'(center[{trp, 1'b1}]);
+            next_operation.value = 24'(ratio[{item[3:2], 1'b0}]);
+          end
+          default: begin
+            next_operation.right = 26'(center[{trp, 1'b0}]);
+            next_operation.value = 24'(ratio[{item[3:2], 1'b1}]);
+          end
+        endcase
+        next_operation.destination = '{second ? TO_SIDE : TO_NONE, {item[3:2], item[1]}};
+      end
+
+      default: begin
+      end
+    endcase
+  end
+
+  // Operation register
+  assign operation_taken = operation_valid && (operation.multiply ? multiply_ready : reciprocal_ready);
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      operation_valid <= 1'b0;
+    end else if (issue) begin
+      operation_valid <= 1'b1;
+    end else if (operation_taken) begin
+      operation_valid <= 1'b0;
     end
   end
 
+  always_ff @(posedge datapath_clock) begin
+    if (issue) begin
+      operation <= next_operation;
+    end
+  end
+
+  assign multiply_issue = operation_valid && operation.multiply;
+  assign reciprocal_issue = operation_valid && !operation.multiply;
+
   // left - right as ~(~left + right)
   prefix_adder #(
-    .WIDTH (27)
+    .WIDTH (32)
   ) difference_adder (
-    .addend_a (~27'(operand_left)),
-    .addend_b (27'(operand_right)),
+    .addend_a (~operation.left),
+    .addend_b (32'(operation.right)),
     .sum      (inverted_difference)
   );
 
-  assign operand_a = use_ratio ? ratio[item[2:0]] : 32'($signed(~inverted_difference));
-  assign operation_tag = '{destination, shift};
+  assign operand_a = ~inverted_difference;
+  assign operation_tag = '{operation.destination, operation.shift};
 
   // Multiplier, shift and write-back
   serial_multiplier #(
@@ -395,10 +416,10 @@ module tap_deriver
     .in_valid     (multiply_issue),
     .in_ready     (multiply_ready),
     .multiplicand (operand_a),
-    .multiplier   (operand_b),
+    .multiplier   (operation.value),
     .addend       (1'b0),
-    .accumulate   (accumulate),
-    .last_pass    (last_pass),
+    .accumulate   (operation.accumulate),
+    .last_pass    (operation.last_pass),
     .in_tag       (operation_tag),
     .out_valid    (product_valid),
     .product      (product),
@@ -444,8 +465,8 @@ module tap_deriver
     .reset     (reset),
     .in_valid  (reciprocal_issue),
     .in_ready  (reciprocal_ready),
-    .divisor   (gain[item[0]]),
-    .in_tag    (item[0]),
+    .divisor   (operation.left),
+    .in_tag    (operation.destination.index[0]),
     .out_valid (reciprocal_valid),
     .mantissa  (reciprocal_mantissa),
     .exponent  (reciprocal_exponent),
