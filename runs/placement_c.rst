@@ -47,7 +47,9 @@ seed in the reciprocal moved the table lookup out of the normalization stage,
 an operation register in the deriver took its operand select off the
 multiplier's path, and the serial multiplier now reduces each slice to
 carry-save rows before its adder. ``place-f`` is the RTL of commit
-``est-final`` below, the latest.
+6901bac, the latest. Runs ``place-e`` and ``place-f`` read the flow files of
+the working tree, which already held uncommitted edits of the clock-tree stage
+to the constraints and the library setup.
 
 ==========  ========  ========  ========  ===========  ==========
 Run         Cells     WNS (ps)  TNS (ns)  Loops (ps)   Hold (ps)

@@ -11,6 +11,7 @@ Run          Commit    Stage      WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  
 trial-a      (none)    placement  -205.3    -173.4                                 
 trial-b      81200ed   placement  -194.8    -24.6     +19.6                         28,510
 place-c      c8d3b49   placement  +73.8     0.0       +19.2                         28,955
+place-f      6901bac   placement  +78.0     0.0       +19.2                         28,891
 ===========  ========  =========  ========  ========  =========  ========  =====  ===========
 
 Records:

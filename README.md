@@ -15,8 +15,8 @@ specification with the latest measured figure and the run that made it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup at SS, 5% OCV, 30 ps uncertainty | >= 0 ps | +73.8 ps, ideal clock, placement | place-c (c8d3b49) |
-| Accumulator loops, worst slack at SS | >= 0 ps, no exception | +126.7 ps, placement | place-c (c8d3b49) |
+| core_clk setup at SS, 5% OCV, 30 ps uncertainty | >= 0 ps | +78.0 ps, ideal clock, placement | place-f (6901bac) |
+| Accumulator loops, worst slack at SS | >= 0 ps, no exception | +141.1 ps, placement | place-f (6901bac) |
 | Hold at SS, 8 ps uncertainty | >= 0 ps | +19.2 ps, placement | place-c (c8d3b49) |
 | Hold at FF | >= 0 ps | not measured yet | |
 | core_clk insertion delay | <= 350 ps | not measured yet | |
@@ -26,10 +26,10 @@ specification with the latest measured figure and the run that made it.
 | Starting utilization | 54% | 54.0% | trial-b (81200ed) |
 | Static IR drop per rail at SS | <= 3% | not measured yet | |
 | Ingress stall cycles, workload | 0 | 0 | bench, c8d3b49 |
-| Drain cycles, workload | <= 8,920 | 6,701 | bench, c8d3b49 |
+| Drain cycles, workload | <= 8,920 | 6,709 | bench, 6901bac |
 | Bench runs on the RTL | all pass | 12 of 12 | bench, c8d3b49 |
 | Mutants caught | 85% of 30, 70% of 20 control | 26 of 30, 19 of 20 | mutants, 75d98e2 |
-| Placed cells | about 49,000 | 81,104 logic cells | place-c (c8d3b49) |
+| Placed cells | about 49,000 | 80,146 logic cells | place-f (6901bac) |
 
 ## Tools
 
