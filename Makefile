@@ -7,7 +7,7 @@ SIGNOFF_OUT := build/signoff
 
 include flow/flow.mk
 
-.PHONY: all test cases model_test bench early signoff clean
+.PHONY: all test cases model_test bench mutants early scan_shift four_state signoff clean
 
 all: place
 
@@ -21,6 +21,16 @@ model_test:
 # Function checks on the RTL
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function
+
+mutants:
+	$(SIGNOFF) run $(CONFIG) --only coverage,mutants --out $(SIGNOFF_OUT)/mutants
+
+# The project's own checks
+scan_shift: $(FLOW_DIR)/placed.odb
+	bash scripts/scan_shift.sh
+
+four_state:
+	bash scripts/four_state.sh
 
 # Constraints and taps on the placed database
 early: $(FLOW_DIR)/placed.odb
