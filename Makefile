@@ -3,11 +3,11 @@
 PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/ussela_pnt.toml
-SIGNOFF_OUT := build/signoff
+SIGNOFF_DIR := build/signoff
 
 include flow/flow.mk
 
-.PHONY: all test cases model_test bench mutants early scan_shift four_state signoff clean
+.PHONY: all test cases model_test bench mutants early scan_shift four_state clean
 
 all: place
 
@@ -20,10 +20,10 @@ model_test:
 
 # Function checks on the RTL
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/function
 
 mutants:
-	$(SIGNOFF) run $(CONFIG) --only coverage,mutants --out $(SIGNOFF_OUT)/mutants
+	$(SIGNOFF) run $(CONFIG) --only coverage,mutants --out $(SIGNOFF_DIR)/mutants
 
 # The project's own checks
 scan_shift: $(FLOW_DIR)/placed.odb
@@ -34,14 +34,11 @@ four_state:
 
 # Constraints and taps on the placed database
 early: $(FLOW_DIR)/placed.odb
-	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/placed.odb --out $(SIGNOFF_OUT)/early
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/placed.odb --out $(SIGNOFF_DIR)/early
 
 # The landing test: model, bench, flow through global placement, early sign-off
 test:
 	bash scripts/landing_test.sh
-
-signoff:
-	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/ussela_pnt
 
 clean:
 	rm -rf build/*

@@ -1,7 +1,11 @@
 # Ports and derates common to every mode, in ps and fF
 
 # Neighbouring blocks
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# A timing model of the block is written without the driver, which the
+# model would otherwise count into every arc.
+if {!([info exists ::timing_model] && $::timing_model)} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_inputs]
 set_load 5 [all_outputs]
 

@@ -17,6 +17,10 @@ set_case_analysis 0 [get_ports test_mode]
 if {!([info exists ::scan_en_free] && $::scan_en_free)} {
   # Scan enable is low in this mode.
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # Scan enable only changes between shifts at the shift clock, so the flow
+  # gives it no setup check at the functional clock.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 source [file join [file dirname [info script]] ussela_pnt_common.sdc]

@@ -1,4 +1,4 @@
-# Physical flow of ussela_pnt through placement
+# Physical flow of ussela_pnt from synthesis to the routed block, its views and sign-off
 
 # The including makefile keeps its own default goal.
 FLOW_DEFAULT_GOAL := $(.DEFAULT_GOAL)
@@ -58,8 +58,13 @@ $(eval $(call content_stamp,grid,$(FLOW_DIR)/2_floorplan.odb flow/power_grid.tcl
 $(eval $(call content_stamp,scan,$(FLOW_DIR)/3_grid.odb flow/scan.tcl $(FLOW_SETUP)))
 $(eval $(call content_stamp,place,$(FLOW_DIR)/4_scan.odb flow/place.tcl scripts/slvt_share.tcl $(FLOW_SETUP)))
 $(eval $(call content_stamp,placed_report,$(FLOW_DIR)/placed.odb flow/report_placed.tcl $(FLOW_SETUP),$(FLOW_ACCUMULATORS)))
+$(eval $(call content_stamp,cts,$(FLOW_DIR)/placed.odb flow/cts.tcl scripts/clock_report.tcl $(FLOW_SETUP)))
+$(eval $(call content_stamp,global_route,$(FLOW_DIR)/5_cts.odb flow/global_route.tcl $(FLOW_SETUP)))
+$(eval $(call content_stamp,route,$(FLOW_DIR)/6_global_route.odb flow/route.tcl flow/final_report.tcl $(FLOW_SETUP),$(FLOW_ROUTE_WNS_LIMIT)))
+$(eval $(call content_stamp,views,$(FLOW_DIR)/6_final.odb flow/views.tcl $(FLOW_SETUP)))
 
 .PHONY: synth floorplan grid scan place placed_report check_floorplan slvt_share flow_ci
+.PHONY: cts global_route route gds handoff clock_report signoff
 
 synth: $(FLOW_DIR)/1_synth.v
 $(FLOW_DIR)/1_synth.v: $(FLOW_STAMPS)/synth.sum
@@ -94,6 +99,136 @@ $(FLOW_DIR)/reports/placed_summary.txt: $(FLOW_STAMPS)/placed_report.sum
 	$(call run_stage,report_placed,6_placed_report)
 	@cat $@
 
+# Clock tree
+# The tree's insertion delay and skew are reported at both corners on
+# placement estimates. They are judged on the routed block at sign-off.
+cts: $(FLOW_DIR)/5_cts.odb
+$(FLOW_DIR)/5_cts.odb: $(FLOW_STAMPS)/cts.sum
+	$(call run_stage,cts,7_cts)
+	$(call slvt_check,$@)
+	-@for corner in slow fast; do \
+		CLOCK_ODB=$@ CLOCK_CORNER=$$corner CLOCK_REPORT=$(FLOW_DIR)/reports/5_cts_clock_$$corner.txt \
+		$(OPENROAD) -no_init -no_splash -exit scripts/clock_report.tcl > $(FLOW_LOGS)/5_cts_clock_$$corner.log 2>&1; \
+		cat $(FLOW_DIR)/reports/5_cts_clock_$$corner.txt; \
+	done
+
+# Global routing stops on any overflow.
+global_route: $(FLOW_DIR)/6_global_route.odb
+$(FLOW_DIR)/6_global_route.odb: $(FLOW_STAMPS)/global_route.sum
+	$(call run_stage,global_route,8_global_route)
+	$(call slvt_check,$@)
+	@cat $(FLOW_DIR)/reports/6_global_route_timing.txt
+
+# Detailed routing starts only when setup at global route is within
+# FLOW_ROUTE_WNS_LIMIT ps of met.
+FLOW_ROUTE_WNS_LIMIT ?= 50
+route: $(FLOW_DIR)/6_final.odb
+$(FLOW_DIR)/6_final.odb: $(FLOW_STAMPS)/route.sum
+	@mkdir -p $(FLOW_LOGS)
+	@echo route
+	@FLOW_DIR=$(FLOW_DIR) FLOW_THREADS=$(THREADS) FLOW_ROUTE_WNS_LIMIT=$(FLOW_ROUTE_WNS_LIMIT) \
+	$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/route.tcl > $(FLOW_LOGS)/9_route.log 2>&1 \
+	|| (rm -f $@; tail -20 $(FLOW_LOGS)/9_route.log; exit 1)
+	@FLOW_DIR=$(FLOW_DIR) FLOW_THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/final_report.tcl > $(FLOW_LOGS)/10_final_report.log 2>&1 \
+	|| (rm -f $@; tail -20 $(FLOW_LOGS)/10_final_report.log; exit 1)
+	$(call slvt_check,$@)
+	@cat $(FLOW_DIR)/reports/6_final_summary.txt
+
+# GDS
+# KLayout reads the DEF with the platform's layer map and keeps the cells as
+# instances of the kit's GDS. The technology file names its LEFs relative
+# to the DEF's folder, or the GDS loses its vias. The SRAMs have no GDS.
+FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
+FLOW_LEFS := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(FLOW_PLATFORM)/lef/fakeram7_256x256.lef \
+	$(FLOW_PLATFORM)/lef/fakeram_256x64.lef
+FLOW_GDS := $(FLOW_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds \
+	$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+gds: $(FLOW_DIR)/6_final.gds
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
+	@mkdir -p $(FLOW_DIR)/objects
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_PLATFORM)/KLayout/asap7.lyt \
+		--output $(FLOW_DIR)/objects/klayout.lyt --lef-files $(FLOW_LEFS) --reference-dir $(FLOW_DIR)
+	GDS_ALLOW_EMPTY='fakeram.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=ussela_pnt \
+		-rd in_def=$(FLOW_DIR)/6_final.def -rd in_files="$(FLOW_GDS)" -rd seal_file="" \
+		-rd out_file=$@.new -rd tech_file=$(FLOW_DIR)/objects/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py > $(FLOW_LOGS)/11_gds.log 2>&1 \
+		|| (tail -20 $(FLOW_LOGS)/11_gds.log; exit 1)
+	@mv $@.new $@
+	@grep -E "ERROR|WARNING" $(FLOW_LOGS)/11_gds.log || true
+
+# Hand-off views
+# Each view is written in a session of its own, and each Liberty corner too,
+# so that no corner's figures leak into another's.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_VIEWS := $(HANDOFF_DIR)/ussela_pnt.gds $(HANDOFF_DIR)/ussela_pnt.lef $(HANDOFF_DIR)/ussela_pnt.v \
+	$(HANDOFF_DIR)/ussela_pnt_SS.spef $(HANDOFF_DIR)/ussela_pnt_FF.spef \
+	$(HANDOFF_DIR)/ussela_pnt_SS.lib $(HANDOFF_DIR)/ussela_pnt_FF.lib \
+	$(HANDOFF_DIR)/ussela_pnt_func.sdc $(HANDOFF_DIR)/ussela_pnt_shift.sdc
+
+run_view = @mkdir -p $(FLOW_LOGS) $(HANDOFF_DIR); echo "view $(notdir $@)"; \
+	FLOW_DIR=$(FLOW_DIR) FLOW_THREADS=$(THREADS) FLOW_HANDOFF=$(HANDOFF_DIR) $(1) \
+	$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/views.tcl > $(FLOW_LOGS)/view_$(notdir $@).log 2>&1 \
+	|| (rm -f $@; tail -20 $(FLOW_LOGS)/view_$(notdir $@).log; exit 1)
+
+handoff: $(HANDOFF_VIEWS)
+
+$(HANDOFF_DIR)/ussela_pnt.gds: $(FLOW_DIR)/6_final.gds
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/ussela_pnt.lef: $(FLOW_STAMPS)/views.sum
+	$(call run_view,FLOW_VIEW=lef)
+
+$(HANDOFF_DIR)/ussela_pnt.v: $(FLOW_STAMPS)/views.sum
+	$(call run_view,FLOW_VIEW=netlist)
+
+$(HANDOFF_DIR)/ussela_pnt_SS.spef: $(FLOW_STAMPS)/views.sum
+	$(call run_view,FLOW_VIEW=spef FLOW_CORNER=slow)
+
+$(HANDOFF_DIR)/ussela_pnt_FF.spef: $(FLOW_STAMPS)/views.sum
+	$(call run_view,FLOW_VIEW=spef FLOW_CORNER=fast)
+
+$(HANDOFF_DIR)/ussela_pnt_SS.lib: $(HANDOFF_DIR)/ussela_pnt_SS.spef
+	$(call run_view,FLOW_VIEW=liberty FLOW_CORNER=slow)
+
+$(HANDOFF_DIR)/ussela_pnt_FF.lib: $(HANDOFF_DIR)/ussela_pnt_FF.spef
+	$(call run_view,FLOW_VIEW=liberty FLOW_CORNER=fast)
+
+$(HANDOFF_DIR)/ussela_pnt_%.sdc: $(HANDOFF_DIR)/ussela_pnt_SS.spef
+	$(call run_view,FLOW_VIEW=sdc FLOW_MODE=$*)
+
+# Insertion delay and skew of core_clk at both corners on the routed block,
+# with the hand-off parasitics
+CLOCK_ODB ?= $(FLOW_DIR)/6_final.odb
+clock_report: $(CLOCK_ODB) $(HANDOFF_DIR)/ussela_pnt_SS.spef $(HANDOFF_DIR)/ussela_pnt_FF.spef
+	@mkdir -p $(FLOW_LOGS) $(FLOW_DIR)/reports
+	@status=0; for corner in slow fast; do \
+		spef=$(HANDOFF_DIR)/ussela_pnt_$$( [ $$corner = slow ] && echo SS || echo FF ).spef; \
+		CLOCK_ODB=$(CLOCK_ODB) CLOCK_CORNER=$$corner CLOCK_SPEF=$$spef CLOCK_REPORT=$(FLOW_DIR)/reports/clock_$$corner.txt \
+		$(OPENROAD) -no_init -no_splash -exit scripts/clock_report.tcl > $(FLOW_LOGS)/clock_report_$$corner.log 2>&1 || status=1; \
+		cat $(FLOW_DIR)/reports/clock_$$corner.txt 2>/dev/null || tail -3 $(FLOW_LOGS)/clock_report_$$corner.log; \
+	done; exit $$status
+
+# Sign-off of the routed block, then the project's own checks. Every part
+# runs, and the target fails if any of them fails.
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG ?= signoff/ussela_pnt.toml
+SIGNOFF_OUT ?= build/signoff/ussela_pnt
+signoff: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds $(HANDOFF_VIEWS)
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory clock_report CLOCK_ODB=$(FLOW_DIR)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory slvt_share SLVT_CHECK_ODB=$(FLOW_DIR)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory check_floorplan CHECK_ODB=$(FLOW_DIR)/6_final.odb || status=1; \
+	bash scripts/scan_shift.sh || status=1; \
+	bash scripts/four_state.sh || status=1; \
+	exit $$status
+
 # Floorplan and scan targets on the placed block, or on CHECK_ODB
 CHECK_ODB ?= $(FLOW_DIR)/placed.odb
 check_floorplan: $(CHECK_ODB)
@@ -102,8 +237,11 @@ check_floorplan: $(CHECK_ODB)
 	|| (grep -E "FAIL|Error" $(FLOW_LOGS)/check_floorplan.log; exit 1)
 	@tail -1 $(FLOW_LOGS)/check_floorplan.log
 
-slvt_share: $(FLOW_DIR)/placed.odb
-	$(call slvt_check,$<)
+SLVT_CHECK_ODB ?= $(FLOW_DIR)/placed.odb
+slvt_share: $(SLVT_CHECK_ODB)
+	@mkdir -p $(FLOW_LOGS)
+	@SLVT_ODB=$< $(OPENROAD) -no_init -no_splash -exit scripts/slvt_share.tcl > $(FLOW_LOGS)/slvt_share.log 2>&1; \
+	status=$$?; tail -1 $(FLOW_LOGS)/slvt_share.log; exit $$status
 
 # What CI runs at every landing
 flow_ci: place check_floorplan placed_report

@@ -6,17 +6,29 @@ set_thread_count $::env(FLOW_THREADS)
 
 source $platform_dir/liberty_suppressions.tcl
 
-# Slow corner
+# Corners
+# A stage times the slow corner alone unless it sets flow_corners before it
+# sources this file. The SRAMs have a typical view only, which serves both.
 # The kit's cells are read first, so that the SDC's ps and fF are the session's units.
-foreach vt {LVT SLVT} {
-  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+if {![info exists flow_corners]} {
+  set flow_corners {slow}
 }
-read_liberty $platform_dir/lib/NLDM/fakeram7_256x256.lib
-read_liberty $platform_dir/lib/NLDM/fakeram_256x64.lib
+if {[llength $flow_corners] > 1} {
+  define_corners {*}$flow_corners
+}
+foreach corner $flow_corners {
+  set process [dict get {slow SS fast FF} $corner]
+  set corner_option [expr {[llength $flow_corners] > 1 ? [list -corner $corner] : {}}]
+  foreach vt {LVT SLVT} {
+    read_liberty {*}$corner_option $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty {*}$corner_option $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+    read_liberty {*}$corner_option $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty {*}$corner_option $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty {*}$corner_option $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+  }
+  read_liberty {*}$corner_option $platform_dir/lib/NLDM/fakeram7_256x256.lib
+  read_liberty {*}$corner_option $platform_dir/lib/NLDM/fakeram_256x64.lib
+}
 
 proc read_design_lefs {} {
   global platform_dir
@@ -126,6 +138,33 @@ proc check_supplies {args} {
 
 proc port_names {ports} {
   return [lmap port $ports {get_name $port}]
+}
+
+# Worst slack per corner, and the worst paths into the stage's reports
+proc report_corners {label {stage ""}} {
+  global flow_dir flow_corners
+  file mkdir $flow_dir/reports
+  set lines {}
+  foreach corner $flow_corners {
+    set scene [sta::find_scene $corner]
+    lappend lines [format "%s %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $label $corner \
+      [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
+    if {$stage ne ""} {
+      report_checks -path_delay max -scenes $corner -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $flow_dir/reports/${stage}_setup_$corner.rpt
+      report_checks -path_delay min -scenes $corner -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $flow_dir/reports/${stage}_hold_$corner.rpt
+    }
+  }
+  foreach line $lines {
+    puts $line
+  }
+  if {$stage ne ""} {
+    set summary [open $flow_dir/reports/${stage}_timing.txt w]
+    puts $summary [join $lines "\n"]
+    close $summary
+  }
 }
 
 proc write_stage {name} {

@@ -61,13 +61,14 @@ set macro_area 0
 set cell_area 0
 set placed_cells 0
 set unplaced 0
+# Fill cells of a routed block are left out of the cell area.
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
   if {[$master isBlock]} {
     lappend macros $inst
     set macro_area [expr {$macro_area + $area}]
-  } else {
+  } elseif {[$master getType] ne "CORE_SPACER"} {
     set cell_area [expr {$cell_area + $area}]
     incr placed_cells
   }

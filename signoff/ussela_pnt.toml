@@ -1,6 +1,6 @@
 include = "signoff/ussela_pnt.limits.toml"
 design = "design.json"
-patience = 4
+patience = 8
 
 [files]
 synth = "build/flow/1_synth.v"
