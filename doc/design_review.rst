@@ -225,8 +225,11 @@ Second reading
      - High
      - Stages load from an active bank, not from the staging registers. A
        load into the active bank waits until the last stage has taken the
-       previous one (``settled``).
-     - Bench run ``registers``
+       previous one (``settled``), counting the slot starts that the deriver
+       has not reached yet.
+     - Bench run ``registers`` (every staging register written across a slot
+       start without a commit). Not yet tested: a commit after slots of one
+       or two symbols
    * - S2
      - A core reset just after the core acknowledged a read could pass cleared
        read data to the host with a valid ``csr_ack``.
@@ -240,7 +243,10 @@ Second reading
      - High
      - A written mask for each half and TRP, cleared by reset and when a new
        slot takes the half, readable in HISTORY_MASK.
-     - Bench run ``registers``
+     - Bench runs ``registers`` (halves not valid after a core reset) and
+       ``workload`` (mask polling). Not yet tested: the case itself, a core
+       reset followed by a burst end part way through a slot that reuses the
+       old half
    * - S4
      - Smoothing across a slot boundary had two conflicting noise settings.
      - Medium
