@@ -18,9 +18,9 @@ specification with the latest measured figure and the run that made it.
 | core_clk setup at SS, 5% OCV, 30 ps uncertainty | >= 0 ps | +78.0 ps, ideal clock, placement | place-f (6901bac) |
 | Accumulator loops, worst slack at SS | >= 0 ps, no exception | +141.1 ps, placement | place-f (6901bac) |
 | Hold at SS, 8 ps uncertainty | >= 0 ps | +19.2 ps, placement | place-c (c8d3b49) |
-| Hold at FF | >= 0 ps | not measured yet | |
-| core_clk insertion delay | <= 350 ps | not measured yet | |
-| core_clk skew | <= 80 ps | not measured yet | |
+| Hold at FF | >= 0 ps | +4.5 ps, after the tree, placement parasitics | cts (dc049bd) |
+| core_clk insertion delay at SS | <= 350 ps | 369.8 ps, placement parasitics (236.6 ps at FF) | cts (dc049bd) |
+| core_clk skew at SS | <= 80 ps | 69.0 ps, SRAM clock pins included (47.9 ps at FF) | cts (dc049bd) |
 | SLVT share | <= 28% | 0% | place-c (c8d3b49) |
 | Outline aspect ratio | <= 1.15 | 1.145 (208.4 x 238.7 um) | trial-b (81200ed) |
 | Starting utilization | 54% | 54.0% | trial-b (81200ed) |
@@ -30,6 +30,21 @@ specification with the latest measured figure and the run that made it.
 | Bench runs on the RTL | all pass | 12 of 12 | bench, c8d3b49 |
 | Mutants caught | 85% of 30, 70% of 20 control | 26 of 30, 19 of 20 | mutants, 75d98e2 |
 | Placed cells | about 49,000 | 80,146 logic cells | place-f (6901bac) |
+
+## Status
+
+Closed: the specification and interface, the reference model, the RTL of
+every unit at L = 1, the testbench (12 runs, bit-exact against the model,
+coverage above 90%), the constraints of both modes and the flow through
+placement with setup met at the slow corner. The clock tree stage runs, and
+its insertion delay at SS is 20 ps over the cap on placement estimates.
+
+Open, and listed in `signoff/pending` where sign-off sees them: the mutant
+bar (25 of 30 caught against 26 needed, the survivors being redundant logic
+that no port shows); the insertion delay; routing, GDS, the hand-off views
+and the first whole sign-off run, which are scripted but not yet run; RTL
+freeze. Figures above that rest on the SRAMs' typical-only Liberty are
+estimates.
 
 ## Tools
 
