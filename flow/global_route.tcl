@@ -55,6 +55,11 @@ estimate_parasitics -global_routing
 report_corners "repaired" 6_global_route
 report_design_area
 
+# Congestion map
+# The map is filled when first drawn, so it is saved as a picture first.
+save_image -width 1000 -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {{Heat Maps/Routing Congestion} true} $reports/global_route_congestion.png
+gui::dump_heatmap Routing $reports/global_route_congestion.csv
+
 global_connect
 check_supplies
 check_flow_constraints
