@@ -52,7 +52,7 @@ endef
 .PHONY: flow_force
 flow_force:
 
-$(eval $(call content_stamp,synth,$(FLOW_RTL) flow/config.mk,$(ORFS_MAKE)))
+$(eval $(call content_stamp,synth,$(FLOW_RTL) flow/config.mk flow/canonical_netlist.py,$(ORFS_MAKE)))
 $(eval $(call content_stamp,floorplan,$(FLOW_DIR)/1_synth.v flow/floorplan.tcl $(FLOW_SETUP)))
 $(eval $(call content_stamp,grid,$(FLOW_DIR)/2_floorplan.odb flow/power_grid.tcl $(FLOW_SETUP)))
 $(eval $(call content_stamp,scan,$(FLOW_DIR)/3_grid.odb flow/scan.tcl $(FLOW_SETUP)))
@@ -72,7 +72,7 @@ synth: $(FLOW_DIR)/1_synth.v
 $(FLOW_DIR)/1_synth.v: $(FLOW_STAMPS)/synth.sum
 	@mkdir -p $(FLOW_LOGS)
 	$(ORFS_MAKE) do-yosys-canonicalize do-yosys > $(FLOW_LOGS)/1_synth.log 2>&1 || (tail -30 $(FLOW_LOGS)/1_synth.log; exit 1)
-	cp $(FLOW_DIR)/orfs/results/asap7/ussela_pnt/base/1_2_yosys.v $@
+	python3 flow/canonical_netlist.py $(FLOW_DIR)/orfs/results/asap7/ussela_pnt/base/1_2_yosys.v $@
 	cp $(FLOW_DIR)/orfs/reports/asap7/ussela_pnt/base/synth_stat.txt $(FLOW_DIR)/1_synth_stat.txt
 	grep -m1 "cells$$" $(FLOW_DIR)/1_synth_stat.txt
 

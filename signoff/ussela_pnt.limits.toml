@@ -86,3 +86,10 @@ max = 0
 [[goal]]
 figure = "bench_drain_cycles"
 max = 8920
+
+# Outline at RTL freeze: 54% starting utilization of the frozen netlist gives
+# a 213.0 x 243.8 um die (51,944 um2), and the bound leaves 0.5% for rounding
+# to rows and tracks
+[[goal]]
+figure = "die_area_um2"
+max = 52200
