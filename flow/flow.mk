@@ -66,7 +66,7 @@ $(eval $(call content_stamp,finish,$(FLOW_DIR)/6_eco.odb flow/finish.tcl flow/fi
 $(eval $(call content_stamp,views,$(FLOW_DIR)/6_final.odb flow/views.tcl $(FLOW_SETUP)))
 
 .PHONY: synth floorplan grid scan place placed_report check_floorplan slvt_share flow_ci
-.PHONY: cts global_route route eco gds handoff clock_report power_sources signoff
+.PHONY: cts global_route route eco gds handoff handoff_commit readback final_report clock_report power_sources signoff
 
 synth: $(FLOW_DIR)/1_synth.v
 $(FLOW_DIR)/1_synth.v: $(FLOW_STAMPS)/synth.sum
@@ -144,10 +144,26 @@ $(FLOW_DIR)/6_eco.odb: $(FLOW_STAMPS)/eco.sum
 # Fill and the final database, then its extracted timing and picture
 $(FLOW_DIR)/6_final.odb: $(FLOW_STAMPS)/finish.sum
 	$(call run_stage,finish,10_finish)
-	$(call run_stage,final_report,11_final_report)
-	$(call run_stage,final_shift_report,11_final_shift_report)
+	$(call final_reports,$@)
 	$(call slvt_check,$@)
-	@cat $(FLOW_DIR)/reports/6_final_summary.txt $(FLOW_DIR)/reports/6_final_shift_timing.txt
+
+# Extracted timing of the routed block in both modes, one corner a session.
+# The slow corner comes first, since its session extracts the parasitics.
+FINAL_CORNERS := slow typical fast
+run_final_report = echo "$(1) $$corner"; \
+	FLOW_DIR=$(FLOW_DIR) FLOW_THREADS=$(THREADS) FLOW_CORNER=$$corner FLOW_ACCUMULATORS="$(FLOW_ACCUMULATORS)" QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/$(1).tcl > $(FLOW_LOGS)/11_$(1)_$$corner.log 2>&1 \
+	|| { rm -f $(2); tail -20 $(FLOW_LOGS)/11_$(1)_$$corner.log; exit 1; }
+final_reports = @mkdir -p $(FLOW_LOGS) $(FLOW_DIR)/reports; \
+	for corner in $(FINAL_CORNERS); do $(call run_final_report,final_report,$(1)); done; \
+	for corner in $(FINAL_CORNERS); do $(call run_final_report,final_shift_report,$(1)); done; \
+	cd $(FLOW_DIR)/reports && cat $(FINAL_CORNERS:%=6_final_timing_%.txt) 6_final_cells.txt > 6_final_summary.txt \
+	&& cat $(FINAL_CORNERS:%=6_final_shift_timing_%.txt) > 6_final_shift_timing.txt \
+	&& cat 6_final_summary.txt 6_final_shift_timing.txt
+
+# The reports alone, on the final database as it stands
+final_report: $(FLOW_DIR)/6_final.odb
+	$(call final_reports,)
 
 # GDS
 # KLayout reads the DEF with the platform's layer map and keeps the cells as
@@ -175,13 +191,19 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
 	@grep -E "ERROR|WARNING" $(FLOW_LOGS)/12_gds.log || true
 
 # Hand-off views
-# Each view is written in a session of its own, and each Liberty corner too,
-# so that no corner's figures leak into another's.
+# Each view is written in a session of its own, and each corner too, so that
+# no corner's figures leak into another's. The SDC of each mode is written
+# at each corner, since its port delays are resolved against that corner's
+# clock arrival.
 HANDOFF_DIR ?= build/handoff
+HANDOFF_PROCESSES := SS TT FF
+HANDOFF_MODES := func shift
+handoff_corner = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
 HANDOFF_VIEWS := $(HANDOFF_DIR)/ussela_pnt.gds $(HANDOFF_DIR)/ussela_pnt.lef $(HANDOFF_DIR)/ussela_pnt.v \
-	$(HANDOFF_DIR)/ussela_pnt_SS.spef $(HANDOFF_DIR)/ussela_pnt_FF.spef \
-	$(HANDOFF_DIR)/ussela_pnt_SS.lib $(HANDOFF_DIR)/ussela_pnt_FF.lib \
-	$(HANDOFF_DIR)/ussela_pnt_func.sdc $(HANDOFF_DIR)/ussela_pnt_shift.sdc
+	$(HANDOFF_PROCESSES:%=$(HANDOFF_DIR)/ussela_pnt_%.spef) \
+	$(HANDOFF_PROCESSES:%=$(HANDOFF_DIR)/ussela_pnt_%.lib) \
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_PROCESSES:%=$(HANDOFF_DIR)/ussela_pnt_$(mode)_%.sdc)) \
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_PROCESSES:%=$(HANDOFF_DIR)/reports/ussela_pnt_$(mode)_%.rpt))
 
 run_view = @mkdir -p $(FLOW_LOGS) $(HANDOFF_DIR); echo "view $(notdir $@)"; \
 	FLOW_DIR=$(FLOW_DIR) FLOW_THREADS=$(THREADS) FLOW_HANDOFF=$(HANDOFF_DIR) $(1) \
@@ -200,32 +222,66 @@ $(HANDOFF_DIR)/ussela_pnt.lef: $(FLOW_STAMPS)/views.sum
 $(HANDOFF_DIR)/ussela_pnt.v: $(FLOW_STAMPS)/views.sum
 	$(call run_view,FLOW_VIEW=netlist)
 
-$(HANDOFF_DIR)/ussela_pnt_SS.spef: $(FLOW_STAMPS)/views.sum
-	$(call run_view,FLOW_VIEW=spef FLOW_CORNER=slow)
+$(HANDOFF_DIR)/ussela_pnt_%.spef: $(FLOW_STAMPS)/views.sum
+	$(call run_view,FLOW_VIEW=spef FLOW_CORNER=$(call handoff_corner,$*))
 
-$(HANDOFF_DIR)/ussela_pnt_FF.spef: $(FLOW_STAMPS)/views.sum
-	$(call run_view,FLOW_VIEW=spef FLOW_CORNER=fast)
+$(HANDOFF_DIR)/ussela_pnt_%.lib: $(HANDOFF_DIR)/ussela_pnt_%.spef
+	$(call run_view,FLOW_VIEW=liberty FLOW_CORNER=$(call handoff_corner,$*))
 
-$(HANDOFF_DIR)/ussela_pnt_SS.lib: $(HANDOFF_DIR)/ussela_pnt_SS.spef
-	$(call run_view,FLOW_VIEW=liberty FLOW_CORNER=slow)
+$(HANDOFF_DIR)/ussela_pnt_func_%.sdc: $(HANDOFF_DIR)/ussela_pnt_%.spef
+	$(call run_view,FLOW_VIEW=sdc FLOW_MODE=func FLOW_CORNER=$(call handoff_corner,$*))
 
-$(HANDOFF_DIR)/ussela_pnt_FF.lib: $(HANDOFF_DIR)/ussela_pnt_FF.spef
-	$(call run_view,FLOW_VIEW=liberty FLOW_CORNER=fast)
+$(HANDOFF_DIR)/ussela_pnt_shift_%.sdc: $(HANDOFF_DIR)/ussela_pnt_%.spef
+	$(call run_view,FLOW_VIEW=sdc FLOW_MODE=shift FLOW_CORNER=$(call handoff_corner,$*))
 
-$(HANDOFF_DIR)/ussela_pnt_%.sdc: $(HANDOFF_DIR)/ussela_pnt_SS.spef
-	$(call run_view,FLOW_VIEW=sdc FLOW_MODE=$*)
+$(HANDOFF_DIR)/reports/ussela_pnt_func_%.rpt: $(HANDOFF_DIR)/ussela_pnt_%.spef
+	$(call run_view,FLOW_VIEW=timing FLOW_MODE=func FLOW_CORNER=$(call handoff_corner,$*))
 
-# Insertion delay and skew of core_clk in both modes at both corners on the routed block,
-# with the hand-off parasitics
+$(HANDOFF_DIR)/reports/ussela_pnt_shift_%.rpt: $(HANDOFF_DIR)/ussela_pnt_%.spef
+	$(call run_view,FLOW_VIEW=timing FLOW_MODE=shift FLOW_CORNER=$(call handoff_corner,$*))
+
+# Committed views
+# The block's LEF and Liberty stand in handoff/ for integration. Each built
+# view begins with its own header, so the copies equal the built files, as
+# sign-off's rebuilt check compares them.
+HANDOFF_COMMITTED := ussela_pnt.lef $(HANDOFF_PROCESSES:%=ussela_pnt_%.lib)
+HANDOFF_COMMIT_DIR ?= handoff
+handoff_commit: $(HANDOFF_COMMITTED:%=$(HANDOFF_DIR)/%)
+	@mkdir -p $(HANDOFF_COMMIT_DIR)
+	@for view in $(HANDOFF_COMMITTED); do \
+		head -3 $(HANDOFF_DIR)/$$view | grep -q "generated by make handoff" || { echo "$$view has no header"; exit 1; }; \
+		cp $(HANDOFF_DIR)/$$view $(HANDOFF_COMMIT_DIR)/$$view; \
+	done
+	@ls -l $(HANDOFF_COMMITTED:%=$(HANDOFF_COMMIT_DIR)/%)
+
+# Read-back of the views by an integrator: two instances side by side, the
+# LEF with the kit's technology LEF, and the Liberty with the functional
+# mode's budgets at each corner, one corner a session.
+READBACK_DIR ?= build/readback
+READBACK_VIEWS := $(HANDOFF_DIR)/ussela_pnt.lef $(HANDOFF_PROCESSES:%=$(HANDOFF_DIR)/ussela_pnt_%.lib) \
+	$(HANDOFF_PROCESSES:%=$(HANDOFF_DIR)/ussela_pnt_func_%.sdc)
+readback: $(READBACK_VIEWS) tests/integration/two_instances.v tests/integration/readback.tcl
+	@mkdir -p $(READBACK_DIR)
+	@status=0; for process in $(HANDOFF_PROCESSES); do \
+		rm -f $(READBACK_DIR)/readback_$$process.*; \
+		READBACK_PROCESS=$$process READBACK_VIEWS=$(HANDOFF_DIR) READBACK_DIR=$(READBACK_DIR) FLOW_HOME=$(FLOW_HOME) \
+		$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) tests/integration/readback.tcl \
+			> $(READBACK_DIR)/readback_$$process.log 2>&1 || { status=1; echo "read-back at $$process failed"; tail -5 $(READBACK_DIR)/readback_$$process.log; }; \
+		cat $(READBACK_DIR)/readback_$$process.txt 2>/dev/null; \
+	done; exit $$status
+
+# Insertion delay and skew of core_clk in both modes at every corner on the
+# routed block, with the hand-off parasitics
 CLOCK_ODB ?= $(FLOW_DIR)/6_final.odb
-clock_report: $(CLOCK_ODB) $(HANDOFF_DIR)/ussela_pnt_SS.spef $(HANDOFF_DIR)/ussela_pnt_FF.spef
-	@mkdir -p $(FLOW_LOGS) $(FLOW_DIR)/reports
-	@status=0; for mode in func shift; do for corner in slow fast; do \
-		spef=$(HANDOFF_DIR)/ussela_pnt_$$( [ $$corner = slow ] && echo SS || echo FF ).spef; \
-		CLOCK_ODB=$(CLOCK_ODB) CLOCK_CORNER=$$corner CLOCK_MODE=$$mode CLOCK_SPEF=$$spef \
-		CLOCK_REPORT=$(FLOW_DIR)/reports/clock_$${mode}_$$corner.txt \
+CLOCK_REPORT_DIR ?= $(FLOW_DIR)/reports
+clock_report: $(CLOCK_ODB) $(HANDOFF_PROCESSES:%=$(HANDOFF_DIR)/ussela_pnt_%.spef)
+	@mkdir -p $(FLOW_LOGS) $(CLOCK_REPORT_DIR)
+	@status=0; for mode in func shift; do for process in $(HANDOFF_PROCESSES); do \
+		corner=$$(case $$process in SS) echo slow;; TT) echo typical;; FF) echo fast;; esac); \
+		CLOCK_ODB=$(CLOCK_ODB) CLOCK_CORNER=$$corner CLOCK_MODE=$$mode CLOCK_SPEF=$(HANDOFF_DIR)/ussela_pnt_$$process.spef \
+		CLOCK_REPORT=$(CLOCK_REPORT_DIR)/clock_$${mode}_$$corner.txt \
 		$(OPENROAD) -no_init -no_splash -exit scripts/clock_report.tcl > $(FLOW_LOGS)/clock_report_$${mode}_$$corner.log 2>&1 || status=1; \
-		cat $(FLOW_DIR)/reports/clock_$${mode}_$$corner.txt 2>/dev/null || tail -3 $(FLOW_LOGS)/clock_report_$${mode}_$$corner.log; \
+		cat $(CLOCK_REPORT_DIR)/clock_$${mode}_$$corner.txt 2>/dev/null || tail -3 $(FLOW_LOGS)/clock_report_$${mode}_$$corner.log; \
 	done; done; exit $$status
 
 # Sign-off of the routed block, then the project's own checks. Every part
@@ -243,6 +299,7 @@ signoff: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds $(HANDOFF_VIEWS)
 	$(MAKE) --no-print-directory check_floorplan CHECK_ODB=$(FLOW_DIR)/6_final.odb || status=1; \
 	bash scripts/scan_shift.sh $(HANDOFF_DIR)/ussela_pnt.v || status=1; \
 	bash scripts/four_state.sh || status=1; \
+	$(MAKE) --no-print-directory readback || status=1; \
 	exit $$status
 
 # Package bump feed points for the static drop, from the power grid

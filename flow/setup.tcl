@@ -8,7 +8,8 @@ source $platform_dir/liberty_suppressions.tcl
 
 # Corners
 # A stage times the slow corner alone unless it sets flow_corners before it
-# sources this file. The SRAMs have a typical view only, which serves both.
+# sources this file. The typical corner serves the hand-off views and reports.
+# The SRAMs have a typical view only, which serves every corner.
 # The kit's cells are read first, so that the SDC's ps and fF are the session's units.
 if {![info exists flow_corners]} {
   set flow_corners {slow}
@@ -17,7 +18,7 @@ if {[llength $flow_corners] > 1} {
   define_corners {*}$flow_corners
 }
 foreach corner $flow_corners {
-  set process [dict get {slow SS fast FF} $corner]
+  set process [dict get {slow SS typical TT fast FF} $corner]
   set corner_option [expr {[llength $flow_corners] > 1 ? [list -corner $corner] : {}}]
   foreach vt {LVT SLVT} {
     read_liberty {*}$corner_option $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz

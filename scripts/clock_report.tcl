@@ -1,8 +1,9 @@
 # Insertion delay and skew of core_clk at one corner and mode, against the specification's limits. Run in openroad:
 #   CLOCK_ODB=build/flow/6_final.odb CLOCK_CORNER=slow CLOCK_MODE=func openroad -no_init -exit scripts/clock_report.tcl
-# CLOCK_SPEF gives extracted parasitics, else they are estimated from the
-# global routes or the placement. CLOCK_MAX_INSERTION and CLOCK_MAX_SKEW
-# (ps) override the limits of 350 and 80 ps.
+# CLOCK_CORNER is slow, typical or fast. CLOCK_SPEF gives extracted
+# parasitics, else they are estimated from the global routes or the
+# placement. CLOCK_MAX_INSERTION and CLOCK_MAX_SKEW (ps) override the limits
+# of 350 and 80 ps.
 
 foreach name {CLOCK_ODB CLOCK_CORNER} {
   if {![info exists ::env($name)]} {
