@@ -127,22 +127,16 @@ clock_tree_synthesis \
 set_flow_dont_use
 
 # SRAM clocks
-# Each SRAM's gate drives the macro's clock pin of 25 fF alone. The gate is
-# moved from its leaf buffer to the net that drives that buffer, so the SRAM
-# is clocked one buffer ahead of the registers, as the specification plans.
+# Each SRAM's gate drives the macro's clock pin of 25 fF alone. The pins
+# are joined again, and each gate is tuned below against the registers.
 set sram_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set sram_gates {}
 foreach entry $sram_clock_pins {
   lassign $entry iterm net
   $iterm connect $net
   set gate [[$net getFirstOutput] getInst]
   $gate swapMaster $sram_gate_master
-  set gate_clock [$gate findITerm CLK]
-  set leaf [[[$gate_clock getNet] getFirstOutput] getInst]
-  if {![string match BUF* [[$leaf getMaster] getName]]} {
-    utl::error FLW 62 "[$gate getName] is not driven by a tree buffer"
-  }
-  $gate_clock disconnect
-  $gate_clock connect [[$leaf findITerm A] getNet]
+  lappend sram_gates [list $gate [$iterm getInst]]
 }
 
 set_placement_padding -global -left 0 -right 0
@@ -154,29 +148,200 @@ set ::clock_tree_built 1
 read_flow_constraints
 estimate_parasitics -placement
 
-# Clock mux
-# In shift mode the register port's flops take core_clk through the clock
-# mux and a subtree of their own. The tree builder took the mux's core_clk
-# input as one of its leaves, which put that subtree about 140 ps behind the
-# core tree, so that shift mode missed hold at the register port's inputs.
-# The input is moved up the core tree to the net whose arrival, with the
-# subtree's own delay, comes nearest the registers' mean arrival. The
-# inverters on the tree are the tree builder's dummy loads.
-set core_sum 0.0
-set core_count 0
-set port_sum 0.0
-set port_count 0
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
-  if {$clocks eq "core_clk"} {
-    set core_sum [expr {$core_sum + [get_property $pin arrival_max_rise]}]
-    incr core_count
-  } elseif {$clocks eq "reg_clk"} {
-    set port_sum [expr {$port_sum + [get_property $pin arrival_max_rise]}]
-    incr port_count
+# Tap points
+# The SRAM gates and the clock mux take core_clk from a net of the tree
+# chosen by its effect: each candidate on the path from the leaf up to the
+# root is connected in turn, the parasitics are estimated again, and the
+# arrivals are read at the sinks themselves. Placement estimates ran about
+# 40 ps later than the extracted tree in absolute terms, but sink offsets
+# against the register mean agreed within 5 ps (runs route-h and eco-i), so
+# offsets are what is matched.
+
+# Mean arrival of the registers on core_clk, SRAMs and the register port left out
+set ::sram_clock_names [lmap pin [get_pins -of_objects [get_cells -hierarchical -filter "is_memory==1"] -filter "is_register_clock==1"] {get_full_name $pin}]
+proc core_register_mean {} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[get_full_name $pin] in $::sram_clock_names} continue
+    if {[lmap clock [get_property $pin clocks] {get_name $clock}] ne "core_clk"} continue
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  if {$count == 0} {
+    utl::error FLW 65 "no registers on core_clk"
+  }
+  return [expr {$sum / $count}]
+}
+
+# The tree nets from a net up to the root, nearest first
+proc tree_nets_above {net} {
+  set nets {}
+  while {[set driver [$net getFirstOutput]] ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+    lappend nets $net
+  }
+  return $nets
+}
+
+# The pin's own leaf net, then up to 'levels' nets above it. A pad buffer at
+# the tree buffer, to spare the tree net the long wire, gave 90 to 146 ps of
+# slew at the gates' and the mux's clock pins at the slow corner, so the
+# tree buffers drive the wires themselves. Taps on the two nets below the
+# root, whose long wires slowed half of the registers by up to 40 ps, are
+# left out.
+proc tap_candidates {net levels} {
+  set candidates [list [list $net {}]]
+  foreach upper [lrange [tree_nets_above $net] 0 [expr {$levels - 1}]] {
+    lappend candidates [list $upper {}]
+  }
+  return $candidates
+}
+
+# Connects an input pin to a tree net through a chain of pad buffers, which
+# replaces the pin's earlier chain. The buffers stand at the tree buffer
+# that drives the net, so that the tree net sees one pin and the last pad
+# drives the wire to the pin; a name marked with @ stands at the pin's own
+# cell instead, as a delay after the wire. They are legalised with the rest.
+set ::pad_count 0
+proc connect_tap {iterm net pads} {
+  global pad_chains
+  set block [ord::get_db_block]
+  set key [$iterm getId]
+  if {[info exists pad_chains($key)]} {
+    foreach inst [lindex $pad_chains($key) 0] {
+      odb::dbInst_destroy $inst
+    }
+    foreach pad_net [lindex $pad_chains($key) 1] {
+      odb::dbNet_destroy $pad_net
+    }
+    unset pad_chains($key)
+  }
+  $iterm disconnect
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    lassign [[$driver getInst] getLocation] x y
+  } else {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  lassign [[$iterm getInst] getLocation] pin_x pin_y
+  set insts {}
+  set nets {}
+  foreach master_name $pads {
+    set place [list $x $y]
+    if {[string index $master_name 0] eq "@"} {
+      set master_name [string range $master_name 1 end]
+      set place [list $pin_x $pin_y]
+    }
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] "clock_pad_$::pad_count"]
+    set pad_net [odb::dbNet_create $block "clock_pad_net_$::pad_count"]
+    $pad_net setSigType CLOCK
+    incr ::pad_count
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $pad_net
+    $inst setLocation {*}$place
+    $inst setPlacementStatus PLACED
+    lappend insts $inst
+    lappend nets $pad_net
+    set net $pad_net
+  }
+  $iterm connect $net
+  if {[llength $insts]} {
+    set pad_chains($key) [list $insts $nets]
   }
 }
 
+# Tries each candidate, a net with its pad chain, for an input pin from the
+# leaf up, and keeps the one whose earliness, as returned by the script
+# 'earliness', comes nearest the target. Where the nearest is further off
+# than 'tolerance', it tries finer steps: on the latest candidate that is
+# still early, each of 'slower' in turn (a master for the pin's cell and a
+# pad chain, '-' for the candidate's own, ordered by delay) until the sink
+# turns late; on the candidate just below it, each master of 'faster' until
+# the sink turns early. Returns the kept earliness.
+proc tune_tap {label iterm candidates earliness target tolerance slower {faster {}}} {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  set best ""
+  set best_value ""
+  set tried {}
+  set early ""
+  set late ""
+  foreach candidate $candidates {
+    lassign $candidate net pads
+    connect_tap $iterm $net $pads
+    estimate_parasitics -placement
+    set value [uplevel #0 $earliness]
+    lappend tried [format "%s%s %.1f" [$net getName] [expr {[llength $pads] ? "+[join $pads +]" : ""}] $value]
+    if {$best eq "" || abs($value - $target) < abs($best_value - $target)} {
+      set best [list $net $master $pads]
+      set best_value $value
+    }
+    if {$value > $target} {
+      set early $candidate
+      break
+    }
+    set late $candidate
+  }
+  if {abs($best_value - $target) > $tolerance} {
+    foreach {candidate steps sign} [list $early $slower 1 $late [lmap cell $faster {list $cell -}] -1] {
+      if {$candidate eq ""} continue
+      lassign $candidate net base_pads
+      foreach step $steps {
+        lassign $step step_master pads
+        if {$pads eq "-"} {
+          set pads $base_pads
+        }
+        $inst swapMaster [[ord::get_db] findMaster $step_master]
+        connect_tap $iterm $net $pads
+        estimate_parasitics -placement
+        set value [uplevel #0 $earliness]
+        lappend tried [format "%s %s%s %.1f" [$net getName] $step_master [expr {[llength $pads] ? "+[join $pads +]" : ""}] $value]
+        if {abs($value - $target) < abs($best_value - $target)} {
+          set best [list $net $step_master $pads]
+          set best_value $value
+        }
+        if {$sign * ($value - $target) <= 0} break
+      }
+    }
+  }
+  lassign $best net best_master pads
+  $inst swapMaster [[ord::get_db] findMaster $best_master]
+  connect_tap $iterm $net $pads
+  estimate_parasitics -placement
+  puts [format "%s: on %s, %s%s, earliness %.1f ps, target %.1f ps (tried %s)" $label [$net getName] \
+    $best_master [expr {[llength $pads] ? " behind [join $pads { and }]" : ""}] $best_value $target [join $tried ", "]]
+  return $best_value
+}
+
+# SRAM gates
+# The specification plans each SRAM clock 20 to 40 ps ahead of the register
+# mean at the slow corner; the target is the middle of that window. The
+# candidates start at the gate's own leaf net. A tree level is 35 to 55 ps,
+# so the finer steps are the gate's size (about 2 to 20 ps a step) and delay
+# buffers at the gate. Moving one gate shifts the others' figures by
+# a few ps, so every gate is read again at the end and tuned once more if
+# it left the window.
+set sram_target 30.0
+set sram_slower {
+  {ICGx3_ASAP7_75t_L -} {ICGx2_ASAP7_75t_L -} {ICGx1_ASAP7_75t_L -}
+  {ICGx4_ASAP7_75t_L @BUFx4_ASAP7_75t_L} {ICGx4_ASAP7_75t_L @BUFx2_ASAP7_75t_L}
+  {ICGx2_ASAP7_75t_L @BUFx2_ASAP7_75t_L}
+  {ICGx4_ASAP7_75t_L {@BUFx2_ASAP7_75t_L @BUFx2_ASAP7_75t_L}}
+}
+set sram_faster {ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+proc sram_earliness {pin} {
+  return [expr {[core_register_mean] - [get_property $pin arrival_max_rise]}]
+}
+# Clock mux
+# In shift mode the register port's flops take core_clk through the clock
+# mux and a subtree of their own. The tree builder takes the mux's core_clk
+# input as one of its leaves, which put that subtree about 70 ps behind the
+# core tree once routed (eco-i). In the functional mode the mux passes
+# reg_clk, so the subtree's delay is read from reg_clk's arrivals, and the
+# port flops' shift-mode arrival is the core_clk arrival at the mux input
+# plus that delay. The inverters on the tree are the tree builder's dummy
+# loads.
 set mux_pins {}
 set pending [list [[$block findBTerm core_clk] getNet]]
 while {[llength $pending]} {
@@ -195,36 +360,77 @@ while {[llength $pending]} {
     }
   }
 }
-if {[llength $mux_pins] != 1 || $port_count == 0} {
-  utl::error FLW 63 "expected one clock mux input on the core tree and registers on reg_clk"
+if {[llength $mux_pins] != 1} {
+  utl::error FLW 63 "expected one clock mux input on the core tree"
 }
 set mux_pin [lindex $mux_pins 0]
 set mux [$mux_pin getInst]
-set register_input ""
+set ::mux_core_input [get_pins "[$mux getName]/[[$mux_pin getMTerm] getName]"]
+set ::mux_register_input ""
 foreach pin [get_pins -of_objects [get_cells [$mux getName]] -filter "direction==input"] {
   if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] reg_clk] >= 0} {
-    set register_input $pin
+    set ::mux_register_input $pin
   }
 }
-set subtree_delay [expr {$port_sum / $port_count - [get_property $register_input arrival_max_rise]}]
-set target [expr {$core_sum / $core_count - $subtree_delay}]
+set ::port_clock_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[lmap clock [get_property $pin clocks] {get_name $clock}] eq "reg_clk"} {
+    lappend ::port_clock_pins $pin
+  }
+}
+if {$::mux_register_input eq "" || [llength $::port_clock_pins] == 0} {
+  utl::error FLW 66 "no reg_clk input on the clock mux or no registers on reg_clk"
+}
 
-set best_net [$mux_pin getNet]
-set best_distance ""
-set net $best_net
-while {[set driver [$net getFirstOutput]] ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-  set arrival [get_property [get_pins "[[$driver getInst] getName]/Y"] arrival_max_rise]
-  set distance [expr {abs($arrival - $target)}]
-  if {$best_distance eq "" || $distance < $best_distance} {
-    set best_net $net
-    set best_distance $distance
+# Shift-mode earliness of the port flops' mean against the register mean
+proc port_earliness {} {
+  set sum 0.0
+  foreach pin $::port_clock_pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
   }
-  set net [[[$driver getInst] findITerm A] getNet]
+  set subtree [expr {$sum / [llength $::port_clock_pins] - [get_property $::mux_register_input arrival_max_rise]}]
+  return [expr {[core_register_mean] - [get_property $::mux_core_input arrival_max_rise] - $subtree}]
 }
-$mux_pin disconnect
-$mux_pin connect $best_net
-puts [format "clock mux input on %s, target arrival %.1f ps, subtree %.1f ps" [$best_net getName] $target $subtree_delay]
-estimate_parasitics -placement
+# The mux stands far from the upper tree nets, and a tap there slowed the
+# registers below them, so the mux takes core_clk from the feed, ahead of the
+# tree's root, and delay buffers at the mux, one more in each step, bring
+# the port flops to the register mean.
+set feed [lrange [tree_nets_above [$mux_pin getNet]] end-1 end]
+if {[llength $feed] != 2} {
+  utl::error FLW 68 "no feed above the clock tree's root"
+}
+set candidates [lmap net $feed {list $net {}}]
+set pad_steps {}
+for {set count 1} {$count <= 12} {incr count} {
+  lappend pad_steps [list AO22x2_ASAP7_75t_L [lrepeat $count @BUFx2_ASAP7_75t_L]]
+}
+if {[[$mux getMaster] getName] ne "AO22x2_ASAP7_75t_L"} {
+  utl::error FLW 67 "the clock mux is a [[$mux getMaster] getName], not an AO22x2"
+}
+tune_tap "clock mux [$mux getName]" $mux_pin $candidates {port_earliness} 0.0 5.0 $pad_steps
+
+set sram_taps {}
+foreach entry $sram_gates {
+  lassign $entry gate macro
+  set clock_pin [get_pins -of_objects [get_cells [$macro getName]] -filter "is_register_clock==1"]
+  set gate_clock [$gate findITerm CLK]
+  set candidates [tap_candidates [$gate_clock getNet] 1]
+  lappend sram_taps [list $gate $clock_pin $candidates]
+  tune_tap "SRAM gate [$gate getName]" $gate_clock $candidates [list sram_earliness $clock_pin] \
+    $sram_target 4.0 $sram_slower $sram_faster
+}
+
+# Second reading of the SRAM gates, with every tap in place, since each
+# tap on an upper net moves the registers below that net a little
+foreach tap $sram_taps {
+  lassign $tap gate clock_pin candidates
+  set value [sram_earliness $clock_pin]
+  puts [format "SRAM gate %s: earliness %.1f ps with every tap in place" [$gate getName] $value]
+  if {abs($value - $sram_target) > 8.0} {
+    tune_tap "SRAM gate [$gate getName], again" [$gate findITerm CLK] $candidates [list sram_earliness $clock_pin] \
+      $sram_target 4.0 $sram_slower $sram_faster
+  }
+}
 
 report_corners "tree built"
 

@@ -6,9 +6,16 @@ source [file join [file dirname [info script]] setup.tcl]
 read_db $flow_dir/5_tree.odb
 set_flow_dont_use
 set ::clock_tree_built 1
-read_flow_constraints 0 shift
 set_flow_parasitics
 estimate_parasitics -placement
+
+# The constraints are read after the parasitics, so that the port delays
+# count from the tree's mean arrival as in sign-off. OpenSTA passes no clock
+# edge through a clock gate whose test enable is held at 1, which would
+# leave every gated register untimed, so scan enable is left free and both
+# the D and the SI paths are timed.
+read_flow_constraints 0 shift
+unset_case_analysis [get_ports scan_en]
 
 # In shift mode the register port's flops run on core_clk behind the clock
 # mux, and every input is timed on core_clk, so hold there differs from the
