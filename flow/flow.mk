@@ -10,8 +10,10 @@ OPENROAD ?= openroad
 
 FLOW_LOGS := $(FLOW_DIR)/logs
 FLOW_STAMPS := $(FLOW_DIR)/stamps
+# Synthesis depends on the sources that design.json lists, in their order,
+# and not on the rest of design.json, such as the bench's runs.
 ifndef FLOW_RTL
-FLOW_RTL := design.json $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+FLOW_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 endif
 FLOW_SDC := constraints/ussela_pnt_func.sdc constraints/ussela_pnt_shift.sdc constraints/ussela_pnt_common.sdc
 FLOW_SETUP := flow/setup.tcl $(FLOW_SDC)
@@ -52,7 +54,7 @@ endef
 .PHONY: flow_force
 flow_force:
 
-$(eval $(call content_stamp,synth,$(FLOW_RTL) flow/config.mk flow/canonical_netlist.py,$(ORFS_MAKE)))
+$(eval $(call content_stamp,synth,$(FLOW_RTL) flow/config.mk flow/canonical_netlist.py,$(FLOW_RTL) $(ORFS_MAKE)))
 $(eval $(call content_stamp,floorplan,$(FLOW_DIR)/1_synth.v flow/floorplan.tcl $(FLOW_SETUP)))
 $(eval $(call content_stamp,grid,$(FLOW_DIR)/2_floorplan.odb flow/power_grid.tcl $(FLOW_SETUP)))
 $(eval $(call content_stamp,scan,$(FLOW_DIR)/3_grid.odb flow/scan.tcl $(FLOW_SETUP)))
