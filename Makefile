@@ -42,3 +42,9 @@ test:
 
 clean:
 	rm -rf build/*
+
+# Stand-in equivalence proofs for mutants that sign-off leaves as survivors
+.PHONY: mutant_proof
+
+mutant_proof:
+	$(PYTHON) tests/mutants/prove_mutant.py

@@ -4,7 +4,7 @@
 import argparse
 import os
 import sys
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 
 import numpy as np
 
@@ -113,6 +113,16 @@ def beats_from_tones(plans, received):
     return beats
 
 
+def add_input_gaps(beats, rng, share, longest):
+    """Idle cycles before a share of the beats inside each symbol, 1 to longest each."""
+    gapped = []
+    for beat in beats:
+        if not beat.sym_first and rng.random() < share:
+            beat = replace(beat, idle=int(rng.integers(1, longest + 1)))
+        gapped.append(beat)
+    return gapped
+
+
 LINEWIDTH_HZ = 300.0
 SNR_DB = 40.0
 
@@ -169,9 +179,11 @@ def stalls_case():
     records = workload_records()
     channels = phase_noise_channels(rng)
     received, ideal = channel_tones(rng, plans, records, channels, ("16qam", "16qam"))
+    beats = add_input_gaps(beats_from_tones(plans, received), np.random.default_rng(31), 1 / 16, 3)
     return Case("stalls",
-                "Four ordinary symbols with phase noise, for runs with output stalls added by the testbench.",
-                beats_from_tones(plans, received), records, ideal)
+                "Four ordinary symbols with phase noise and gaps of 1 to 3 cycles before one beat in 16 inside "
+                "each symbol, for runs with output stalls added by the testbench.",
+                beats, records, ideal)
 
 
 def registers_case():
