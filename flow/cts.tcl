@@ -126,6 +126,55 @@ clock_tree_synthesis \
   -repair_clock_nets
 set_flow_dont_use
 
+# Heavy tree nets
+# The tree builder left the nets above the gates' leaf buffers with 14 to 16
+# leaf buffers each, 65 to 82 ps of slew at the slow corner, and the leaf
+# buffers below them slow by up to 98 ps, so the gated registers spread over
+# 80 ps (run tree-n, the first tree of this netlist). Each tree buffer that drives more than
+# eight buffers is split: copies of it on the same input net take the loads
+# in groups of up to eight nearby ones.
+set split_fanout 8
+set split_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $tree_buffers} continue
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL"} continue
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if {[llength $loads] <= $split_fanout} continue
+  set index 0
+  foreach group [split_sinks $loads $split_fanout [ord::microns_to_dbu 1000.0]] {
+    set xs [lmap load $group {lindex $load 1}]
+    set ys [lmap load $group {lindex $load 2}]
+    set x [expr {round(([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0)}]
+    set y [expr {round(([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2.0)}]
+    if {$index == 0} {
+      set copy $inst
+    } else {
+      set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split_$index"]
+      [$copy findITerm A] connect [[$inst findITerm A] getNet]
+      set net [odb::dbNet_create $block "[$output getName]_split_$index"]
+      $net setSigType CLOCK
+      [$copy findITerm Y] connect $net
+      foreach load $group {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr split_count
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr index
+  }
+}
+puts "tree buffers added by splitting: $split_count"
+
 # SRAM clocks
 # Each SRAM's gate drives the macro's clock pin of 25 fF alone. The pins
 # are joined again, and each gate is tuned below against the registers.
