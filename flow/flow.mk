@@ -150,15 +150,19 @@ $(FLOW_DIR)/6_final.odb: $(FLOW_STAMPS)/finish.sum
 	$(call slvt_check,$@)
 
 # Extracted timing of the routed block in both modes, one corner a session.
-# The slow corner comes first, since its session extracts the parasitics.
+# The slow corner comes first, since its session extracts the parasitics;
+# the other five sessions then run side by side.
 FINAL_CORNERS := slow typical fast
 run_final_report = echo "$(1) $$corner"; \
 	FLOW_DIR=$(FLOW_DIR) FLOW_THREADS=$(THREADS) FLOW_CORNER=$$corner FLOW_ACCUMULATORS="$(FLOW_ACCUMULATORS)" QT_QPA_PLATFORM=offscreen \
 	$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/$(1).tcl > $(FLOW_LOGS)/11_$(1)_$$corner.log 2>&1 \
 	|| { rm -f $(2); tail -20 $(FLOW_LOGS)/11_$(1)_$$corner.log; exit 1; }
 final_reports = @mkdir -p $(FLOW_LOGS) $(FLOW_DIR)/reports; \
-	for corner in $(FINAL_CORNERS); do $(call run_final_report,final_report,$(1)); done; \
-	for corner in $(FINAL_CORNERS); do $(call run_final_report,final_shift_report,$(1)); done; \
+	corner=slow; $(call run_final_report,final_report,$(1)); \
+	pids=""; \
+	for corner in $(filter-out slow,$(FINAL_CORNERS)); do ( $(call run_final_report,final_report,$(1)) ) & pids="$$pids $$!"; done; \
+	for corner in $(FINAL_CORNERS); do ( $(call run_final_report,final_shift_report,$(1)) ) & pids="$$pids $$!"; done; \
+	for pid in $$pids; do wait $$pid || exit 1; done; \
 	cd $(FLOW_DIR)/reports && cat $(FINAL_CORNERS:%=6_final_timing_%.txt) 6_final_cells.txt > 6_final_summary.txt \
 	&& cat $(FINAL_CORNERS:%=6_final_shift_timing_%.txt) > 6_final_shift_timing.txt \
 	&& cat 6_final_summary.txt 6_final_shift_timing.txt
@@ -286,22 +290,25 @@ clock_report: $(CLOCK_ODB) $(HANDOFF_PROCESSES:%=$(HANDOFF_DIR)/ussela_pnt_%.spe
 		cat $(CLOCK_REPORT_DIR)/clock_$${mode}_$$corner.txt 2>/dev/null || tail -3 $(FLOW_LOGS)/clock_report_$${mode}_$$corner.log; \
 	done; done; exit $$status
 
-# Sign-off of the routed block, then the project's own checks. Every part
-# runs, and the target fails if any of them fails. SIGNOFF_FLAGS=--record
+# Sign-off of the routed block, and the project's own checks beside it. Every
+# part runs, and the target fails if any of them fails. The command's output
+# is kept in its log and shown at the end. SIGNOFF_FLAGS=--record
 # renews the recorded figures in runs/signoff.csv.
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG ?= signoff/ussela_pnt.toml
 SIGNOFF_OUT ?= build/signoff/ussela_pnt
 SIGNOFF_FLAGS ?=
 signoff: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds $(HANDOFF_VIEWS)
-	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	@mkdir -p $(FLOW_LOGS); status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) > $(FLOW_LOGS)/signoff_run.log 2>&1 & signoff_pid=$$!; \
 	$(MAKE) --no-print-directory clock_report CLOCK_ODB=$(FLOW_DIR)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory slvt_share SLVT_CHECK_ODB=$(FLOW_DIR)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check_floorplan CHECK_ODB=$(FLOW_DIR)/6_final.odb || status=1; \
 	bash scripts/scan_shift.sh $(HANDOFF_DIR)/ussela_pnt.v || status=1; \
 	bash scripts/four_state.sh || status=1; \
 	$(MAKE) --no-print-directory readback || status=1; \
+	wait $$signoff_pid || status=1; \
+	cat $(FLOW_LOGS)/signoff_run.log; \
 	exit $$status
 
 # Package bump feed points for the static drop, from the power grid
