@@ -25,7 +25,8 @@ FLOW_ACCUMULATORS ?= *u_correlator*cluster_sum_*
 # twin. The platform sets this list itself, so only make's command line wins.
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The platform's synthesis steps run in order, whatever -j make was given.
+ORFS_MAKE = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(abspath flow/config.mk) \
 	WORK_HOME=$(abspath $(FLOW_DIR)/orfs) \
 	NUM_CORES=$(THREADS) \
