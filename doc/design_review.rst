@@ -1,8 +1,8 @@
 Ussela-PNT design review record
 ===============================
 
-The plan was reviewed against the requirements before any design work, by
-reviewers who had no part in it. Each finding below gives the failing case,
+The plan was reviewed against the requirements before any design work. Each
+finding below gives the failing case,
 its severity, the fix that the specification took and the test or run that
 covers it. A second reading of the plan raised four more cases (S1 to S4),
 which are handled the same way. Bench runs are named by their ``+test``

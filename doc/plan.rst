@@ -470,12 +470,31 @@ Leaf wires and pins                            25
 Total, against 350                             300
 =============================================  ==========
 
-On the routed block the tree measures 309.9 ps of insertion and 77.5 ps of
-skew at the slow corner in the functional mode, and 222.8 ps and 73.8 ps at
-the fast corner (runs ``route-h`` and ``eco-i``). In shift mode the register
-port's flops take ``core_clk`` through the clock mux and arrive up to 73 ps
-after the register mean, so the skew there is 106.5 ps at the slow corner,
-over the limit.
+After the tree builder, each tree buffer that drives more than eight
+buffers is split into copies on the same input net, each taking up to eight
+nearby loads. The builder had left the nets above the gates' leaf buffers
+with up to 16 leaf buffers and 82 ps of slew at SS, which spread the gated
+registers over 80 ps.
+
+The clock mux of the register port and the seven SRAM gates take
+``core_clk`` from tree nets chosen by their effect at the sinks. The tree
+stage connects each candidate in turn, estimates the parasitics again and
+reads the arrivals at the sinks themselves:
+
+- The clock mux takes ``core_clk`` from the feed ahead of the tree's root,
+  and a chain of delay buffers at the mux brings the mean arrival of the
+  register port's flops in shift mode to the register mean. A tap on the
+  upper tree nets slowed the registers below them by up to 40 ps, and the
+  first routed block, whose mux hung on a leaf net, had those flops 70 ps
+  late in shift mode (106.5 ps of skew at SS).
+- Each SRAM gate tries its own leaf net and the net above it, then the
+  gate's size and delay buffers at the gate, against 30 ps ahead of the
+  register mean at SS. All gates are read again once every tap is in place.
+
+Placement estimates ran about 40 ps later than the extracted tree, but the
+offsets of sinks against the register mean agreed within 5 ps, so offsets
+are what the stage matches. The figures of the routed block stand in the
+sign-off report.
 
 The feed and the upper levels of the tree are routed on M5 to M7 with the
 tree builder's non-default rule, which doubles the spacing. The plan asked for
@@ -487,9 +506,9 @@ the sinks' centroid and buffers the wire from the pin to it.
 Clock wires are estimated on M5 (about 19 ohm/um, against the platform's
 average of 51 ohm/um), where the tree is built. The SRAM clock pins are taken
 off the register tree while it is built and hung back onto it afterwards, so
-they are not balanced on a separate macro tree. They are scheduled up to
-40 ps early at the slow corner if the read paths need it, and hold at their
-inputs is repaired with delay cells. Port registers stay within 30 ps of the
+they are not balanced on a separate macro tree. They are scheduled 20 to
+40 ps early at the slow corner, and hold at their inputs is repaired with
+delay cells. Port registers stay within 30 ps of the
 mean arrival, the sign-off limit for ASAP7. After the tree the constraints are
 read again with the clock propagated, and setup and hold are repaired at the
 slow and fast corners, with ``scan_en`` left free so that shift paths are

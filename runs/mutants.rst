@@ -5,9 +5,10 @@ The last whole sign-off (``signoff-c``, commit 56af34e) read SIGNOFF OPEN on
 the mutant bar alone. Of the 30 counted mutants of the ``all`` draw, 25 were
 caught against 26 needed, and 19 of 20 of the ``control`` draw. The five
 survivors were mutants 2, 3, 11, 16 and 26, and mutant 25 was set aside by the
-command's own rule. We read what the command left for each survivor, ran its
-mutant check once more with a larger ``patience``, looked for a port-level case
-that each one fails, and wrote a stand-in proof for the clock gate mutant.
+command's own rule. For each survivor this record reads what the command
+left, runs its mutant check once more with a larger ``patience``, looks for a
+port-level case that it fails, and gives a stand-in proof for the clock gate
+mutant.
 The bar, the draw and the RTL are unchanged.
 
 One survivor is now caught. The tone input may drop ``in_valid`` in any cycle
@@ -152,11 +153,11 @@ Each of these changes only work that no port can see:
   the multiplier and reciprocal pipelines are empty by then, so the extra
   edges change only pipeline registers that are loaded again before use.
 
-We tried to catch them from the ports anyway. All twelve runs pass on each
+Port-level cases were tried on them anyway. All twelve runs pass on each
 of the four mutants with the changed case (``mutants-b``). A scratch copy of
 the testbench then printed every output port (the tone output, ``in_ready``,
-``scan_out``, ``csr_ack`` and ``csr_rdata``) whenever one changed, and we
-compared the traces with and without each mutant (``mutants-c``) over:
+``scan_out``, ``csr_ack`` and ``csr_rdata``) whenever one changed, and the
+traces were compared with and without each mutant (``mutants-c``) over:
 
 - the twelve runs of ``design.json``,
 - ``test=resets_together`` with seeds 1 to 6, random traffic with gaps,

@@ -5,8 +5,8 @@ After the sign-off command, ``make signoff`` runs five scripts of the
 project: the core_clk insertion and skew report, the SLVT share, the
 floorplan and scan check, the scan shift simulation of the hand-off netlist
 and the four-state reset simulation. Each of them must be seen to fail on a
-bad input of the kind it guards, or a pass from it means nothing. We planted
-one fault of each kind, and three in the floorplan check, on the build of run
+bad input of the kind it guards, or a pass from it means nothing. One fault of
+each kind was planted, and three in the floorplan check, on the build of run
 ``eco-i``.
 
 The faults are written as small generators under ``tests/faults``, each

@@ -1,4 +1,4 @@
-include = ["signoff/ussela_pnt.limits.toml", "signoff/power_sources.toml", "signoff/faults.toml"]
+include = ["signoff/ussela_pnt.limits.toml", "signoff/power_sources.toml", "signoff/faults.toml", "signoff/rebuilt.toml"]
 design = "design.json"
 patience = 8
 
