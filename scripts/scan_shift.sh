@@ -57,10 +57,11 @@ yosys -q -l "$work/cells.log" -p "read_liberty -ignore_miss_func ${libraries[*]}
   || fail "yosys could not write the cell models"
 
 # Clock gates of every size in the netlist, from the ICGx1 model, since
-# the tree stage resizes and clones them
+# the tree stage resizes and clones them; the DC sizes have the same pins and
+# state table
 gate_models=$work/clock_gates.v
 rm -f "$gate_models"
-for master in $(grep -oE '^ *ICGx[0-9p]+_ASAP7_75t_S?L ' "$netlist" | sort -u); do
+for master in $(grep -oE '^ *ICGx[0-9p]+(DC)?_ASAP7_75t_S?L ' "$netlist" | sort -u); do
   sed "s/ICGx1_ASAP7_75t_L/$master/" tests/scan/ICGx1_ASAP7_75t_L.v >> "$gate_models"
 done
 [ -s "$gate_models" ] || fail "the netlist has no clock gate"
