@@ -164,15 +164,19 @@ Budgets
      - A buffered feed toward the sinks' centroid, the tree below it on
        upper-metal estimates, leaf-level gates, planned at 320 ps.
      - The project's insertion and skew script at each corner and mode on
-       the routed tree (runs ``route-h`` and ``eco-i``: 309.9 ps and 77.5 ps
-       at SS in the functional mode). Shift mode misses the skew limit
-       (106.5 ps at SS), which stands in the pending list
+       the routed tree (run ``release-b``: 279.3 ps and 60.7 ps at SS,
+       222.6 ps and 50.6 ps at TT, 194.5 ps and 45.8 ps at FF, in both
+       modes). The first routed block (``eco-i``) missed the skew limit in
+       shift mode (106.5 ps at SS), which the tree stage's tap tuning mended
    * - R19
      - An early SRAM clock against the skew limit.
      - High
      - Skew counts SRAM clock pins, the offset is 20 to 40 ps at the slow
        corner, and the north row is mirrored.
      - The insertion and skew script, and sign-off hold at the fast corner
+       (run ``release-b``: SRAM clocks 18.3 to 37.6 ps ahead at SS, one of
+       seven 1.7 ps short of the window; skew 60.7 ps with them; hold
+       +10.0 ps at FF)
    * - R20
      - Region sizes did not follow the cell distribution.
      - High

@@ -15,9 +15,17 @@ place-f      6901bac   placement  +78.0     0.0       +19.2                     
 route-g      dc049bd   global     +17.9     0.0       +5.2 FF   0                   29,439
 route-h      45b73e2   detailed   +31.7     0.0       +2.6 FF   0         0 (1)   29,755
 eco-i        bdf8efa   detailed   +30.9     0.0       +10.0 FF  0         0 (1)   
+tree-j       (none)    global     +9.2      0.0       +14.9 FF  0                   
+tree-k       (none)    global     +7.5      0.0       +15.0 FF  0                   
+release-a    7208519   tree       (2)                                              
+release-b    afd14f7   detailed   +53.5     0.0       +10.0 FF  0         0 (1)   
 ===========  ========  =========  ========  ========  =========  ========  =====  ===========
 
 (1) Router markers. Sign-off's own DRC of the GDS is given in the record.
+
+(2) Stopped after the tree stage, whose skew on the new placement was
+99.3 ps at SS (run ``tree-n``). The tree trials ``tree-j`` to ``tree-p`` and
+their skew figures are in the record of the clock mux and SRAM taps.
 
 Sign-off runs on the routed block, with the slow-corner setup slack and the
 worst hold slack of any mode and corner as sign-off reads them:
@@ -39,3 +47,10 @@ Records:
 - Clock tree and global route (``route-g``)
 - Detailed route and the first whole sign-off (``route-h``, ``signoff-a``,
   ``eco-i``, ``signoff-b``)
+- Clock mux and SRAM taps, and a repeatable build (``tree-j`` to ``tree-p``,
+  ``repeat-a`` to ``repeat-c``)
+- Mutant survivors (``mutants-a`` to ``mutants-f``)
+- Own sign-off checks against planted faults (``faults-a`` to ``faults-c``)
+- Hand-off views at three corners and their read-back (``handoff-a``)
+- Release 1.0: the block rebuilt from an empty folder (``release-a``,
+  ``release-b``, ``signoff-d``, ``release-1.0``)

@@ -1,0 +1,297 @@
+Ussela-PNT integration notes
+============================
+
+.. include:: signoff_figures.inc
+
+.. include:: pins.inc
+   :start-after: .. begin substitutions
+   :end-before: .. end substitutions
+
+Ussela-PNT removes phase noise from the two equalized layers that the MIMO
+detector delivers, and it is delivered as one hard block, ``ussela_pnt``. The
+modem carries two instances, one for each 200 MHz component carrier. Each
+instance takes its tones from its own MIMO detector, which abuts the block's
+west edge, and passes the corrected tones out of its east edge to the
+consumer. These notes give what the chip needs to place, clock, power, route
+around and test the block.
+
+The figures that depend on a run are generated. The sign-off figures come
+from run |fig-run| (commit |fig-commit|), and the pin tables from the
+hand-off abstract of run |pins-run| (commit |pins-commit|). Both are renewed
+from a later run by
+
+::
+
+   python3 scripts/signoff_report.py --run NAME --commit SHA
+   python3 scripts/pin_table.py --run NAME --commit SHA
+
+A figure that the run did not produce reads "not reported".
+
+Outline
+-------
+
+The block is a rectangle of |fig-die-width| by |fig-die-height|
+(|fig-die-area|, |fig-aspect|), portrait, with its origin at the lower left
+corner. The abstract gives the same size, |pins-size|.
+
+Both instances are placed in R0. A flip about the vertical axis would put the
+tone input on the east side, away from the MIMO detector, and a flip about
+the horizontal axis would move ``core_clk`` away from the south-west corner,
+where the modem's clock spine ends.
+
+Pins
+----
+
+Every pin is a 0.024 um wide shape at the die edge, on M4 on the west and east
+edges and on M5 on the south and north edges.
+
+=======  ==========================================  =========================
+Edge     Interface                                   Pins
+=======  ==========================================  =========================
+West     Tone input (``in_*``)                       |pins-west|
+East     Tone output (``out_*``)                     |pins-east|
+South    Register port, ``core_clk``, ``reg_clk``     |pins-south|
+         and both resets
+North    Test port (``test_mode``, ``scan_*``)        |pins-north|
+=======  ==========================================  =========================
+
+The pin placer chose the order inside each edge's region, so it follows no bit
+order. The MIMO detector must present its tone outputs at the heights of the
+west table, pin for pin, and the consumer takes the tone output at the
+heights of the east table. Positions are measured along the edge from the
+south-west corner.
+
+.. include:: pins.inc
+   :start-after: .. begin west
+   :end-before: .. end west
+
+.. include:: pins.inc
+   :start-after: .. begin east
+   :end-before: .. end east
+
+.. include:: pins.inc
+   :start-after: .. begin south
+   :end-before: .. end south
+
+.. include:: pins.inc
+   :start-after: .. begin north
+   :end-before: .. end north
+
+Every output leaves from a register, and every input except the clocks, the
+resets and ``test_mode`` enters a register first. The port budgets that the
+block was closed against are those of the specification.
+
+==================  ====================  ==============================
+Interface           Clock                 Budget outside the block
+==================  ====================  ==============================
+Tone input          ``core_clk``          450 ps input delay, and 450 ps
+                                          output delay on ``in_ready``
+Tone output         ``core_clk``          400 ps output delay, and 400 ps
+                                          input delay on ``out_ready``
+Register port       ``reg_clk``           2.0 ns each way
+Test port           ``core_clk``          40% of the period each way
+==================  ====================  ==============================
+
+The budgets count from the mean clock arrival at the block's registers
+(section Clocks), and they assume that each input is driven by a
+``BUFx4_ASAP7_75t_L`` and that each output drives 5 fF. The hand-off
+constraints state them against a register whose clock arrives at that mean.
+
+Clocks
+------
+
+``core_clk`` runs at 1.0 GHz in the functional mode. Its pin sits on the
+south edge at the south-west corner (|pins-core-clk|), where the modem's clock
+spine ends. The block's own tree starts at the pin and reaches every
+register and SRAM clock pin, so the chip's tree ends at the pin and sees it
+as one sink.
+
+The chip's tree must balance that sink against the registers of the MIMO
+detector and the consumer with the block's own insertion added. The figure to
+balance against is the mean arrival of the block's registers, because the
+port budgets count from it. The table gives the tree of the functional mode
+at each corner, measured by the project's clock report with no derates, and
+the mean arrival that sign-off takes for the port budgets, with its derates.
+
+======  =========================  ========================  =========================  ======================  ============================
+Corner  Earliest sink              Register mean             Latest sink                Skew                    Mean arrival at sign-off
+======  =========================  ========================  =========================  ======================  ============================
+SS      |fig-earliest-func-ss|     |fig-mean-func-ss|        |fig-insertion-func-ss|    |fig-skew-func-ss|      |fig-arrival-core-clk-ss|
+TT      |fig-earliest-func-tt|     |fig-mean-func-tt|        |fig-insertion-func-tt|    |fig-skew-func-tt|      |fig-arrival-core-clk-tt|
+FF      |fig-earliest-func-ff|     |fig-mean-func-ff|        |fig-insertion-func-ff|    |fig-skew-func-ff|      |fig-arrival-core-clk-ff|
+======  =========================  ========================  =========================  ======================  ============================
+
+The specification limits the insertion to 350 ps and the skew to 80 ps. The
+Liberty views also carry the tree's shortest and longest path from the pin,
+so a chip-level timer that reads them needs no added latency for the block.
+
+In shift mode ``core_clk`` runs at 100 MHz, and the register port's flops take
+it through the clock mux, which the tree stage feeds from ahead of the tree's
+root through delay buffers, so that they arrive with the rest. The tree then
+measures |fig-insertion-shift-ss| of insertion and |fig-skew-shift-ss| of
+skew at SS (|fig-insertion-shift-ff| and |fig-skew-shift-ff| at FF).
+
+``reg_clk`` runs at 250 MHz, asynchronous to ``core_clk``, and clocks only the
+register port's front end. Its pin lies on the south edge beside the register
+port (|pins-reg-clk|). Its mean arrival at sign-off is
+|fig-arrival-reg-clk-ss| at SS, |fig-arrival-reg-clk-tt| at TT and
+|fig-arrival-reg-clk-ff| at FF. It needs no balancing against ``core_clk``,
+because every path between the two clocks passes the register handshake and
+two-flop synchronizers. In shift mode the clock mux puts the register port's
+flops on ``core_clk``, and ``reg_clk`` clocks nothing.
+
+Resets
+------
+
+Each clock domain has its own active-low reset pin, sampled by a two-flop
+synchronizer, so both assertion and release act on the domain's clock. The
+clock must therefore run while its reset is low. The specification gives the
+minimum lengths and what each reset clears.
+
+================  ===========================  ==================================================
+Reset             Minimum length               What it does alone
+================  ===========================  ==================================================
+``core_rst_n``    64 ``core_clk`` cycles and   Clears everything in the core_clk domain: the
+                  16 ``reg_clk`` cycles        pipelines, the buffers' busy flags, the tap queue,
+                                               the trackers, the configuration, the status and
+                                               the tap history's valid flags. ``in_ready`` and
+                                               ``out_valid`` are low from the third edge of
+                                               ``core_clk`` with the pin low, and ``in_ready``
+                                               rises at the third edge after release. A register
+                                               access that the core has not yet acknowledged
+                                               waits and runs once after the reset, and
+                                               ``core_reset`` in STATUS is set
+``reg_rst_n``     8 ``reg_clk`` cycles         Resets the register port's front end.
+                                               ``csr_ack`` is low from the third edge of
+                                               ``reg_clk`` with the pin low. An access in flight
+                                               may or may not take effect, and the host's
+                                               register master must be reset with this pin
+================  ===========================  ==================================================
+
+The core reset's length lets an access that the core acknowledged just before
+the reset finish at the port. The full behaviour is in the interface
+specification, sections Tone input, Tone output and Around a reset. In test
+mode the synchronizers pass the reset pins straight through, and both resets
+must be asserted after ``test_mode`` falls, before functional use.
+
+Power
+-----
+
+The block has one supply, VDD, at 0.63 V at the slow corner, and its ground,
+VSS. Their pins are the top straps of the block's own mesh on M9, which run
+nearly the full height of the block.
+
+=====  ================
+Rail   Pins
+=====  ================
+VDD    |pins-vdd|
+VSS    |pins-vss|
+=====  ================
+
+The chip feeds each rail at the points below, which stand for the package
+bumps. The VDD bumps sit at 25 um plus multiples of 50 um in x and y, and the
+VSS bumps half a pitch further on, at multiples of 50 um. Each feed point lies
+on the rail's M9 strap nearest its bump. The block's static drop was signed
+off with ideal supplies at exactly these points, so the chip must connect
+every one of them.
+
+.. include:: pins.inc
+   :start-after: .. begin feed_points
+   :end-before: .. end feed_points
+
+On the workload the block draws |fig-power| at SS, which is |fig-current| on
+each rail at |fig-supply|. The block's grid was sized for 100 mW, or 160 mA a
+rail (specification, section Power grid), and each instance draws its own
+current.
+
+The static drop inside the block, from the feed points to the cells, is
+|fig-drop-vdd| on VDD and |fig-drop-vss| on VSS. The drop in the package and
+the chip's grid up to the feed points adds to it, because the specification's
+limit of 3% a rail covers the sum. The chip's share is therefore what remains
+of 3% on the worse rail, |fig-drop-left|.
+
+Routing over the block
+----------------------
+
+Signals inside the block are routed on M2 to M7, and M8 and M9 carry its
+power mesh. The abstract obstructs |pins-obstructed| over the whole outline,
+so no layer is free over the block and the chip routes around it. The chip's
+power connects to the M9 straps at the feed points.
+
+Scan
+----
+
+The block is fully scanned with eight chains, balanced to within one flop.
+In shift mode ``test_mode`` and ``scan_en`` are both high and ``core_clk`` runs
+at 100 MHz. ``scan_en`` is also the test enable of every clock gate, so the
+gated registers shift too. ``scan_out`` is held low outside test mode.
+
+=====  ===============  ================  =================
+Chain  Input            Output            Flops
+=====  ===============  ================  =================
+0      ``scan_in[0]``   ``scan_out[0]``   |fig-chain-0|
+1      ``scan_in[1]``   ``scan_out[1]``   |fig-chain-1|
+2      ``scan_in[2]``   ``scan_out[2]``   |fig-chain-2|
+3      ``scan_in[3]``   ``scan_out[3]``   |fig-chain-3|
+4      ``scan_in[4]``   ``scan_out[4]``   |fig-chain-4|
+5      ``scan_in[5]``   ``scan_out[5]``   |fig-chain-5|
+6      ``scan_in[6]``   ``scan_out[6]``   |fig-chain-6|
+7      ``scan_in[7]``   ``scan_out[7]``   |fig-chain-7|
+=====  ===============  ================  =================
+
+The floorplan and scan check traced the chains on the final database and
+found |fig-scan-flops| scan flops on them.
+The chains run through the inverted outputs of the SDFH flops, and a lockup
+latch sits wherever a chain passes between the ``core_clk`` tree and the tree
+behind the clock mux, so the pattern generator must take the chain order and
+polarity from the hand-off netlist. In test mode the reset synchronizers pass the reset
+pins straight through, so the tester controls both resets directly.
+
+Timing model
+------------
+
+The hand-off views are the GDS, the abstract LEF, the netlist, the Liberty
+model and the SPEF of each corner, and the constraints of both modes. Run
+|pins-run| wrote the Liberty views |pins-liberty|, the parasitics
+|pins-spef| and the constraints |pins-sdc|.
+
+- The Liberty model holds one corner a view, written from that corner's
+  extracted parasitics.
+- It models the functional mode only, with ``test_mode`` and ``scan_en`` low.
+  Shift mode is timed from the netlist, the SPEF and the shift constraints.
+- Its arcs include the tree's latency from the clock pins, and it was written
+  without the input driver, which the chip's own timing supplies.
+- OpenSTA writes the model without derates and with one delay per arc, so
+  it reads optimistic against the block's own timing with 5% OCV: on the
+  routed block of run handoff-a, an input's setup up to 45 ps better at SS
+  and an output's hold up to 27 ps better at SS and 16 ps at FF. Timing
+  across the boundary is to be judged flat, from the netlist and the SPEF; the model
+  serves floorplanning and early timing.
+- The SRAM macros have typical Liberty only. Every path through them is timed
+  at every corner with that view and a 10% derate, so the model's arcs that
+  touch them are estimates.
+
+Register map
+------------
+
+The register port and its registers are given in the interface
+specification, sections Register handshake, Registers, Tap history and
+Concurrent requests. The host must reset its register master with
+``reg_rst_n`` (section Resets above).
+
+Known limits
+------------
+
+The verdict of run |fig-run| is
+
+   |fig-verdict|
+
+and only SIGNOFF PASS signs the block off. What is open stands in the
+sign-off report, section Open items. Besides that:
+
+- Figures that rest on the SRAMs' typical-only Liberty are estimates, among
+  them the slack of the read and write paths and the SRAMs' share of the power
+  and drop.
+- DRC ran on |fig-drc-windows| of the die's windows, and the SRAMs are black
+  boxes in DRC and LVS.
+- The static drop was computed with ideal supplies at the feed points.
