@@ -19,6 +19,7 @@
     "rtl/serial_multiplier.sv",
     "rtl/rounding_shifter.sv",
     "rtl/reciprocal.sv",
+    "rtl/arithmetic_engine.sv",
     "rtl/kalman_tracker.sv",
     "rtl/tap_deriver.sv",
     "rtl/equalizer_lane.sv",

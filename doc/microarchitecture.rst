@@ -30,9 +30,12 @@ tone_ingress        Port registers and skid buffer of the tone input, index and 
 symbol_writer x2    Takes its layer's tones from the stream and writes its layer's three buffers.
 cluster_correlator  Takes its layer's tones from the stream, holds its own ``pilot_sequence`` and its
 x2                  stage copy of the layer settings, and delivers totals to its TRP's tracker.
-kalman_tracker x2   Takes totals, delivers tap sets to the deriver and words to the tap store.
+kalman_tracker x2   Takes totals, delivers tap sets to the deriver and words to the tap store. Runs
+                    its arithmetic on the engine.
 tap_deriver         Takes one tap set from each tracker for the same symbol and pushes one queue
-                    entry with both layers' taps.
+                    entry with both layers' taps. Runs its arithmetic on the engine.
+arithmetic_engine   The serial multiplier, the reciprocal and the rounding shifter, shared by both
+                    trackers and the deriver, one pass at a time.
 deconv_equalizer    Tap queue, buffer reads, tone windows, ``LANES`` lanes of ``equalizer_lane``,
                     output pairing, buffer release. Drives the beat stream to the egress.
 tone_egress         Port registers and skid buffer of the tone output.
@@ -95,6 +98,31 @@ register is full, and the ingress holds a beat that would end a symbol while
 either is set, so a run of short symbols cannot overwrite totals. The
 correlators register the stream straight from the ingress, with no stage
 between, which this hold relies on.
+
+Arithmetic engine
+~~~~~~~~~~~~~~~~~
+
+``arithmetic_engine`` has three clients, tracker 0, tracker 1 and the deriver,
+in that order of priority. A client raises ``engine_request`` and may issue
+operations once ``engine_grant`` is high. The grant holds until the request
+falls, and a client lowers its request only after every result of its pass
+has come back, so every result belongs to the client that holds the grant.
+A tracker requests when it has totals and holds the engine until its
+smoothing is written back. The deriver requests when both tap sets are
+offered and the queue entry is free, and holds it to the last side tap.
+
+An operation (``engine_operation_t``) is issued with ``engine_issue`` while
+``engine_accepting`` is high and moves into the engine's operation register.
+A multiply forms ``(left - right) value + addend`` over 38 x 24 bits in
+13-bit slices of the multiplicand, takes ``last_pass + 1`` passes, or the
+previous product in place of the addend with ``accumulate``, and narrows the
+product by ``shift`` with round half up into its ``format``, one of the
+saturating widths of the section Numerics or the raw shifted value. The
+narrowed value returns on ``result`` with ``result_valid`` and the
+operation's ``destination``, a code of the client's own. A reciprocal takes
+``left + right`` and returns on ``inverse_mantissa`` and ``inverse_exponent``
+with ``inverse_valid`` and the destination. The engine gates its own clock
+while no client holds it.
 
 Tap sets and the tap store
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -41,6 +41,13 @@ two-entry tap queue. The equalizer takes the entry when it starts that buffer,
 and applies the taps to every tone of symbol n. The taps for symbol n are in
 the queue within 1,000 cycles of the last tone of symbol n+1.
 
+Each tracker keeps its own filter state and sequencer, but the multiplier,
+the reciprocal and the rounding shifter form one arithmetic engine that both
+trackers and the deriver use in turn. These units work once per symbol and
+need a few hundred cycles of the 8,920, so one copy serves all three. A unit
+holds the engine for a whole pass, tracker 0 first, then tracker 1, then the
+deriver, which can only start once both trackers have smoothed.
+
 The tracker runs continuously across slots. The first symbol after a core
 reset, or after a symbol marked with ``in_burst_end``, restarts each filter
 from its own observation. A burst-end symbol is equalized with its filtered
@@ -55,16 +62,21 @@ Timing budget of one symbol
 Step                                                   Cycles, at most
 =====================================================  ==================
 Last tone through ingress and correlator, totals final 12
-Tracker update and smoothing, both TRPs in parallel    400
-Tap deriver, both TRPs                                 150
+Tracker update and smoothing, TRP 0 then TRP 1         2 x 250
+Tap deriver, both TRPs, once per tap set               150
 Queue to first read of the buffer                      4
 Drain at L = 2 (one lane per layer)                    1,584 + 12
 Drain at L = 1 (one lane for both layers)              3,168 + 12
 =====================================================  ==================
 
-From the last input tone of symbol n+1 to the last output beat of symbol n
-the block therefore needs about 2,200 cycles at L = 2 and about 3,800 at
-L = 1, well inside the 8,920-cycle symbol period. The workload figure
+A tracker pass takes 233 cycles and a deriver pass 134, and each handover of
+the engine costs three cycles, so the taps of symbol n are in the queue about
+620 cycles after the last tone of symbol n+1. At a burst end the deriver runs
+a second pass for the burst-end symbol's filtered taps, which are queued
+about 760 cycles after its last tone. Both lie inside the 1,000-cycle
+deadline. From the last input tone of symbol n+1 to the last output beat of
+symbol n the block therefore needs about 2,300 cycles at L = 2 and about
+3,800 at L = 1, well inside the 8,920-cycle symbol period. The workload figure
 ``drain_cycles`` measures this time at the ports, and the figure
 ``ingress_stall_cycles`` counts the cycles in which ``in_valid`` is high and
 ``in_ready`` low. Both are taken over the workload run described in the
@@ -196,7 +208,8 @@ The unit ``reciprocal`` takes an unsigned 32-bit ``d`` and returns a mantissa
 
 The relative error is at most 7.3e-5 (about 2^-13.7) over every 24-bit
 mantissa, largest just above a table boundary such as ``d = 2^k``. The same unit
-serves the count divisions, the Kalman gains and the tap deriver.
+serves the count divisions, the Kalman gains and the tap deriver, as one
+instance in the arithmetic engine.
 
 Observations
 ~~~~~~~~~~~~
@@ -305,7 +318,7 @@ The trackers load when they process the totals of the slot's first symbol,
 before its prediction. The tap deriver loads when it derives the taps of the
 slot's first symbol. ``settled`` is low from every slot start, with or
 without a load, until the tap deriver has taken its copy for that slot's first
-symbol, which is about 10,500 cycles later (2,000 at a burst end). The block
+symbol, which is about 11,000 cycles later (2,200 at a burst end). The block
 counts the slot starts that the deriver has not yet reached, and ``settled``
 is high while that count is zero. A load is held back while ``settled`` is
 low, so the active bank never changes under a stage that has still to take
@@ -572,7 +585,14 @@ are listed in the design review record.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 6901bac, the last change to ``rtl/`` before the
-first routed run. The routed runs called for no RTL change. From here on an
-RTL change needs a reason from a report, a review finding or a failing test,
-and its commit message gives that reason.
+Release 1.0 froze the RTL at commit 6901bac, the last change to ``rtl/``
+before its first routed run, and its routed runs called for no RTL change.
+Release 1.0 was signed off with 86,701 placed cells, 1.8 times the planned
+49,000. The run record Area by unit traced the excess to the trackers and the
+deriver, which each carried their own multiplier, reciprocal and rounding
+shifter for work that takes a few hundred cycles per symbol. Release 1.1
+therefore shares one arithmetic engine among the three (section Normal
+operation), with every format and the model unchanged. The RTL of release 1.1
+is frozen again once its first routed run is made, and from then on an RTL
+change needs a reason from a report, a review finding or a failing test, and
+its commit message gives that reason.

@@ -2,10 +2,10 @@
 //
 // For each symbol the tracker forms the observations from the correlator's
 // totals, predicts, updates and smooths the three taps, writes the filtered taps
-// to the tap store and hands the tap sets to the deriver. One serial multiplier
-// and one reciprocal do the arithmetic, driven by a sequencer that runs fixed
-// phases. Each phase issues its operations as fast as the unit takes them and
-// then waits until every result is written back.
+// to the tap store and hands the tap sets to the deriver. The arithmetic runs
+// on the shared engine, which the tracker holds from its first phase to the
+// end of smoothing. Each phase issues its operations as fast as the engine
+// takes them and then waits until every result is written back.
 module kalman_tracker
   import ussela_pnt_pkg::*;
   #(
@@ -27,7 +27,19 @@ module kalman_tracker
     output logic          store_valid,
     input  logic          store_ready,
     output logic [7:0]    store_address,
-    output logic [63:0]   store_data
+    output logic [63:0]   store_data,
+    output logic          engine_request,
+    input  logic          engine_grant,
+    output logic          engine_issue,
+    output engine_operation_t engine_operation,
+    input  logic          engine_accepting,
+    input  logic          result_valid,
+    input  logic [5:0]    result_destination,
+    input  logic signed [37:0] result,
+    input  logic          inverse_valid,
+    input  logic [5:0]    inverse_destination,
+    input  logic [16:0]   inverse_mantissa,
+    input  logic [4:0]    inverse_exponent
   );
 
   // Reset values of the stage copy, as the interface specification gives them
@@ -90,56 +102,15 @@ module kalman_tracker
   logic         store_load;
   logic         datapath_clock;
 
-  // Operation register
-  typedef struct packed {
-    logic               multiply;
-    logic signed [37:0] left;
-    logic signed [24:0] right;
-    logic signed [17:0] value;
-    logic signed [40:0] addend;
-    logic               accumulate;
-    logic [1:0]         last_pass;
-    logic [5:0]         shift;
-    destination_t       destination;
-  } operation_t;
-
-  operation_t          next_operation;
-  operation_t          operation;
-  logic                operation_valid;
-  logic                operation_taken;
-  logic                multiply_issue;
-  logic                reciprocal_issue;
-  logic signed [37:0]  inverted_difference;
-  logic signed [37:0]  operand_a;
-  logic [24:0]         divisor_sum;
-
-  // Multiplier and write-back
-  typedef struct packed {
-    destination_t destination;
-    logic [5:0]   shift;
-  } operation_tag_t;
-
-  operation_tag_t      operation_tag;
-  logic                multiply_ready;
-  logic                product_valid;
-  logic signed [55:0]  product;
-  operation_tag_t      product_tag;
+  engine_operation_t   next_operation;
+  destination_t        next_destination;
+  logic                written;
+  logic                inverted;
   destination_t        write_destination;
-  logic signed [37:0]  shifted;
-  logic                round_bit;
-  logic                in_range;
-  logic                negative;
-  logic                write_back;
+  destination_t        inverse_target;
   logic signed [23:0]  result_signed;
   logic [23:0]         result_unsigned;
   logic [16:0]         result_gain;
-
-  // Reciprocal
-  logic                reciprocal_ready;
-  logic                reciprocal_valid;
-  logic [16:0]         reciprocal_mantissa;
-  logic [4:0]          reciprocal_exponent;
-  destination_t        reciprocal_tag;
 
   // Tracker state, at full width
   logic signed [23:0]  state_i [3];
@@ -161,25 +132,6 @@ module kalman_tracker
   logic [10:0]         tone_count;
   logic [9:0]          pair_count;
   logic [2:0]          present;
-
-  // Saturation of a rounded product to [low, high]
-  function automatic logic signed [38:0] clamp(
-      input logic signed [37:0] value,
-      input logic               round_up,
-      input logic               fits,
-      input logic               below,
-      input logic signed [38:0] low,
-      input logic signed [38:0] high);
-    if (!fits) begin
-      clamp = below ? low : high;
-    end else if (39'(value) >= high) begin
-      clamp = high;
-    end else if (39'(value) < low) begin
-      clamp = low;
-    end else begin
-      clamp = 39'(value) + 39'(round_up);
-    end
-  endfunction
 
   // usat(rnd(P, 8), 16) from bits 23:7 of P
   function automatic logic [15:0] variance_field(input logic [16:0] value);
@@ -216,8 +168,10 @@ module kalman_tracker
 
   assign reciprocal_phase = (phase == COUNT_RECIPROCALS) || (phase == GAIN_RECIPROCALS);
   assign items_left = (phase_items != 4'd0) && (item != phase_items);
-  assign issue = items_left && (!operation_valid || operation_taken);
-  assign completing = write_back || reciprocal_valid;
+  assign issue = items_left && engine_accepting;
+  assign written = engine_grant && result_valid;
+  assign inverted = engine_grant && inverse_valid;
+  assign completing = written || inverted;
   assign phase_done = !items_left && ((in_flight == 4'd0) || ((in_flight == 4'd1) && completing));
   assign word = item[2:0];
   assign present = {pair_count != '0, pair_count != '0, tone_count != '0};
@@ -248,7 +202,7 @@ module kalman_tracker
 
       case (phase)
         IDLE: begin
-          if (totals_valid) begin
+          if (totals_valid && engine_grant) begin
             phase <= COUNT_RECIPROCALS;
           end
         end
@@ -311,53 +265,60 @@ module kalman_tracker
   // The totals are read in place and taken once the observations are formed
   assign totals_ready = (phase == TAKE_TOTALS);
 
-  // Next operation, from the phase and the item. Each operation is registered
-  // before the arithmetic that forms its operands, so the tap and part selects
-  // and the adders fall in different cycles. The multiplicand is left - right,
-  // which also gives the negated products, and the divisor is left + right.
+  // The engine is held from the totals to the end of smoothing
+  assign engine_request = ((phase == IDLE) && totals_valid) || ((phase != IDLE) && (phase <= SMOOTH));
+  assign engine_issue = issue;
+  assign engine_operation = next_operation;
+
+  // Next operation, from the phase and the item. The engine registers each
+  // operation before the adders that form its operands. The multiplicand is
+  // left - right, which also gives the negated products, and the divisor is
+  // left + right.
   always_comb begin
     next_operation = '0;
     next_operation.multiply = !reciprocal_phase;
     next_operation.last_pass = 2'd1;
-    next_operation.destination = '{TO_NONE, 2'd0};
+    next_destination = '{TO_NONE, 2'd0};
+    next_operation.format = FORMAT_SIGNED_24;
 
     case (phase)
       COUNT_RECIPROCALS: begin
         next_operation.left = item[0] ? 38'(totals.n1) : 38'(totals.n0);
-        next_operation.destination = '{TO_COUNT, 2'(item[0])};
+        next_destination = '{TO_COUNT, 2'(item[0])};
       end
 
       // z0 = A0 / (2 N0)
       CPE_OBSERVATION: begin
         next_operation.left = item[0] ? 38'(totals.a0_q) : 38'(totals.a0_i);
-        next_operation.value = 18'(count_mantissa[0]);
+        next_operation.value = 24'(count_mantissa[0]);
         next_operation.shift = 6'(count_exponent[0]) + 6'd9;
-        next_operation.destination = '{item[0] ? TO_FILTERED_Q : TO_FILTERED_I, 2'd0};
+        next_destination = '{item[0] ? TO_FILTERED_Q : TO_FILTERED_I, 2'd0};
       end
 
       // D = Ap 2^8 - z0 C, each component from two products in a row
       P_LAG: begin
         next_operation.accumulate = item[0];
+        next_operation.format = FORMAT_RAW;
         case (item[1:0])
           2'd0: begin
             next_operation.left = 38'(filtered_q[0]);
-            next_operation.value = 18'(totals.c_q);
+            next_operation.value = 24'(totals.c_q);
             next_operation.addend = 41'(totals.ap_i) <<< 8;
           end
           2'd1: begin
-            next_operation.right = 25'(filtered_i[0]);
-            next_operation.value = 18'(totals.c_i);
-            next_operation.destination = '{TO_LAG, 2'd0};
+            next_operation.right = 26'(filtered_i[0]);
+            next_operation.value = 24'(totals.c_i);
+            next_destination = '{TO_LAG, 2'd0};
           end
           2'd2: begin
-            next_operation.right = 25'(filtered_i[0]);
-            next_operation.value = 18'(totals.c_q);
+            next_operation.right = 26'(filtered_i[0]);
+            next_operation.value = 24'(totals.c_q);
             next_operation.addend = 41'(totals.ap_q) <<< 8;
           end
           default: begin
-            next_operation.right = 25'(filtered_q[0]);
-            next_operation.value = 18'(totals.c_i);
-            next_operation.destination = '{TO_LAG, 2'd1};
+            next_operation.right = 26'(filtered_q[0]);
+            next_operation.value = 24'(totals.c_i);
+            next_destination = '{TO_LAG, 2'd1};
           end
         endcase
       end
@@ -365,26 +326,27 @@ module kalman_tracker
       // D = Am 2^8 - z0 conj(C)
       M_LAG: begin
         next_operation.accumulate = item[0];
+        next_operation.format = FORMAT_RAW;
         case (item[1:0])
           2'd0: begin
-            next_operation.right = 25'(filtered_q[0]);
-            next_operation.value = 18'(totals.c_q);
+            next_operation.right = 26'(filtered_q[0]);
+            next_operation.value = 24'(totals.c_q);
             next_operation.addend = 41'(totals.am_i) <<< 8;
           end
           2'd1: begin
-            next_operation.right = 25'(filtered_i[0]);
-            next_operation.value = 18'(totals.c_i);
-            next_operation.destination = '{TO_LAG, 2'd0};
+            next_operation.right = 26'(filtered_i[0]);
+            next_operation.value = 24'(totals.c_i);
+            next_destination = '{TO_LAG, 2'd0};
           end
           2'd2: begin
             next_operation.left = 38'(filtered_i[0]);
-            next_operation.value = 18'(totals.c_q);
+            next_operation.value = 24'(totals.c_q);
             next_operation.addend = 41'(totals.am_q) <<< 8;
           end
           default: begin
-            next_operation.right = 25'(filtered_q[0]);
-            next_operation.value = 18'(totals.c_i);
-            next_operation.destination = '{TO_LAG, 2'd1};
+            next_operation.right = 26'(filtered_q[0]);
+            next_operation.value = 24'(totals.c_i);
+            next_destination = '{TO_LAG, 2'd1};
           end
         endcase
       end
@@ -393,187 +355,87 @@ module kalman_tracker
       P_OBSERVATION, M_OBSERVATION: begin
         next_operation.left = lag[item[0]];
         next_operation.last_pass = 2'd2;
-        next_operation.value = 18'(count_mantissa[1]);
+        next_operation.value = 24'(count_mantissa[1]);
         next_operation.shift = 6'(count_exponent[1]) + 6'd17;
-        next_operation.destination = '{item[0] ? TO_FILTERED_Q : TO_FILTERED_I, (phase == P_OBSERVATION) ? 2'd1 : 2'd2};
+        next_destination = '{item[0] ? TO_FILTERED_Q : TO_FILTERED_I, (phase == P_OBSERVATION) ? 2'd1 : 2'd2};
       end
 
       // Pp = usat(P + Q, 24)
       PREDICT: begin
         next_operation.left = 38'(variance[tap]);
-        next_operation.value = 18'd1;
+        next_operation.value = 24'd1;
         next_operation.addend = 41'(noise.process_noise[tap]);
-        next_operation.destination = '{TO_PREDICTED, tap};
+        next_destination = '{TO_PREDICTED, tap};
+        next_operation.format = FORMAT_UNSIGNED_24;
       end
 
       // reciprocal(Pp + R) for the gain, reciprocal(Pp) for the smoother
       GAIN_RECIPROCALS: begin
         next_operation.left = 38'(predicted[tap]);
         if (part == 2'd0) begin
-          next_operation.right = 25'(noise.observation_noise[tap]);
-          next_operation.destination = '{TO_GAIN, tap};
+          next_operation.right = 26'(noise.observation_noise[tap]);
+          next_destination = '{TO_GAIN, tap};
         end else begin
-          next_operation.destination = '{TO_SMOOTHER, tap};
+          next_destination = '{TO_SMOOTHER, tap};
         end
       end
 
       // K = min(rnd(Pp ys, es), 1), G = min(rnd(P yp, ep), 1)
       GAINS: begin
+        next_operation.format = FORMAT_GAIN;
         if (part == 2'd0) begin
           next_operation.left = 38'(predicted[tap]);
-          next_operation.value = 18'(gain[tap]);
+          next_operation.value = 24'(gain[tap]);
           next_operation.shift = 6'(gain_exponent[tap]);
-          next_operation.destination = '{TO_GAIN, tap};
+          next_destination = '{TO_GAIN, tap};
         end else begin
           next_operation.left = 38'(variance[tap]);
-          next_operation.value = 18'(smoother_gain[tap]);
+          next_operation.value = 24'(smoother_gain[tap]);
           next_operation.shift = 6'(smoother_exponent[tap]);
-          next_operation.destination = '{TO_SMOOTHER, tap};
+          next_destination = '{TO_SMOOTHER, tap};
         end
       end
 
       // xn = x + rnd(K (z - x), 16) and Pn = rnd(Pp (1 - K), 16)
       UPDATE: begin
-        next_operation.value = 18'(gain[tap]);
+        next_operation.value = 24'(gain[tap]);
         next_operation.shift = 6'd16;
         if (part == 2'd2) begin
-          next_operation.right = 25'(predicted[tap]);
+          next_operation.right = 26'(predicted[tap]);
           next_operation.addend = 41'(predicted[tap]) <<< 16;
-          next_operation.destination = '{TO_VARIANCE, tap};
+          next_destination = '{TO_VARIANCE, tap};
+          next_operation.format = FORMAT_UNSIGNED_24;
         end else begin
           next_operation.left = 38'(part[0] ? filtered_q[tap] : filtered_i[tap]);
-          next_operation.right = 25'(part[0] ? state_q[tap] : state_i[tap]);
+          next_operation.right = 26'(part[0] ? state_q[tap] : state_i[tap]);
           next_operation.addend = 41'(part[0] ? state_q[tap] : state_i[tap]) <<< 16;
-          next_operation.destination = '{part[0] ? TO_FILTERED_Q : TO_FILTERED_I, tap};
+          next_destination = '{part[0] ? TO_FILTERED_Q : TO_FILTERED_I, tap};
         end
       end
 
       // xs = x + rnd(G (xn - x), 16)
       SMOOTH: begin
-        next_operation.value = 18'(smoother_gain[tap]);
+        next_operation.value = 24'(smoother_gain[tap]);
         next_operation.shift = 6'd16;
         next_operation.left = 38'(part[0] ? filtered_q[tap] : filtered_i[tap]);
-        next_operation.right = 25'(part[0] ? state_q[tap] : state_i[tap]);
+        next_operation.right = 26'(part[0] ? state_q[tap] : state_i[tap]);
         next_operation.addend = 41'(part[0] ? state_q[tap] : state_i[tap]) <<< 16;
-        next_operation.destination = '{part[0] ? TO_STATE_Q : TO_STATE_I, tap};
+        next_destination = '{part[0] ? TO_STATE_Q : TO_STATE_I, tap};
       end
 
       default: begin
       end
     endcase
+
+    next_operation.destination = next_destination;
   end
 
-  // Operation register
-  assign operation_taken = operation_valid && (operation.multiply ? multiply_ready : reciprocal_ready);
-
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      operation_valid <= 1'b0;
-    end else if (issue) begin
-      operation_valid <= 1'b1;
-    end else if (operation_taken) begin
-      operation_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge datapath_clock) begin
-    if (issue) begin
-      operation <= next_operation;
-    end
-  end
-
-  assign multiply_issue = operation_valid && operation.multiply;
-  assign reciprocal_issue = operation_valid && !operation.multiply;
-
-  // left - right as ~(~left + right)
-  prefix_adder #(
-    .WIDTH (38)
-  ) difference_adder (
-    .addend_a (~operation.left),
-    .addend_b (38'(operation.right)),
-    .sum      (inverted_difference)
-  );
-
-  assign operand_a = ~inverted_difference;
-
-  prefix_adder #(
-    .WIDTH (25)
-  ) divisor_adder (
-    .addend_a (25'(operation.left[23:0])),
-    .addend_b (25'(operation.right[23:0])),
-    .sum      (divisor_sum)
-  );
-
-  assign operation_tag = '{operation.destination, operation.shift};
-
-  // Multiplier, shift and write-back
-  serial_multiplier #(
-    .A_WIDTH   (38),
-    .B_WIDTH   (18),
-    .C_WIDTH   (41),
-    .A_SLICE   (13),
-    .P_WIDTH   (56),
-    .TAG_WIDTH ($bits(operation_tag_t))
-  ) product_unit (
-    .clock        (datapath_clock),
-    .reset        (reset),
-    .in_valid     (multiply_issue),
-    .in_ready     (multiply_ready),
-    .multiplicand (operand_a),
-    .multiplier   (operation.value),
-    .addend       (operation.addend),
-    .accumulate   (operation.accumulate),
-    .last_pass    (operation.last_pass),
-    .in_tag       (operation_tag),
-    .out_valid    (product_valid),
-    .product      (product),
-    .out_tag      (product_tag)
-  );
-
-  rounding_shifter #(
-    .P_WIDTH (56),
-    .F_WIDTH (38)
-  ) shifter (
-    .clock     (datapath_clock),
-    .product   (product),
-    .shift     (product_tag.shift),
-    .shifted   (shifted),
-    .round_bit (round_bit),
-    .in_range  (in_range),
-    .negative  (negative)
-  );
-
-  always_ff @(posedge datapath_clock) begin
-    if (reset) begin
-      write_back <= 1'b0;
-    end else begin
-      write_back <= product_valid;
-    end
-  end
-
-  always_ff @(posedge datapath_clock) begin
-    write_destination <= product_tag.destination;
-  end
-
-  assign result_signed = 24'(clamp(shifted, round_bit, in_range, negative, -39'sd8388608, 39'sd8388607));
-  assign result_unsigned = 24'(clamp(shifted, round_bit, in_range, negative, 39'sd0, 39'sd16777215));
-  assign result_gain = 17'(clamp(shifted, round_bit, in_range, negative, 39'sd0, 39'sd65536));
-
-  // Reciprocal
-  reciprocal #(
-    .TAG_WIDTH ($bits(destination_t))
-  ) divider (
-    .clock     (datapath_clock),
-    .reset     (reset),
-    .in_valid  (reciprocal_issue),
-    .in_ready  (reciprocal_ready),
-    .divisor   (32'(divisor_sum)),
-    .in_tag    (operation.destination),
-    .out_valid (reciprocal_valid),
-    .mantissa  (reciprocal_mantissa),
-    .exponent  (reciprocal_exponent),
-    .out_tag   (reciprocal_tag)
-  );
+  // Results of the engine
+  assign write_destination = destination_t'(result_destination);
+  assign inverse_target = destination_t'(inverse_destination);
+  assign result_signed = result[23:0];
+  assign result_unsigned = result[23:0];
+  assign result_gain = result[16:0];
 
   // Stage copy of the noise settings
   always_ff @(posedge datapath_clock) begin
@@ -587,13 +449,13 @@ module kalman_tracker
 
   // Datapath registers
   always_ff @(posedge datapath_clock) begin
-    if (write_back) begin
+    if (written) begin
       case (write_destination.target)
         TO_FILTERED_I: filtered_i[write_destination.index] <= result_signed;
         TO_FILTERED_Q: filtered_q[write_destination.index] <= result_signed;
         TO_STATE_I: state_i[write_destination.index] <= result_signed;
         TO_STATE_Q: state_q[write_destination.index] <= result_signed;
-        TO_LAG: lag[write_destination.index[0]] <= shifted;
+        TO_LAG: lag[write_destination.index[0]] <= result;
         TO_PREDICTED: predicted[write_destination.index] <= result_unsigned;
         TO_VARIANCE: variance[write_destination.index] <= result_unsigned;
         TO_GAIN: gain[write_destination.index] <= present[write_destination.index] ? result_gain : '0;
@@ -603,19 +465,19 @@ module kalman_tracker
       endcase
     end
 
-    if (reciprocal_valid) begin
-      case (reciprocal_tag.target)
+    if (inverted) begin
+      case (inverse_target.target)
         TO_GAIN: begin
-          gain[reciprocal_tag.index] <= reciprocal_mantissa;
-          gain_exponent[reciprocal_tag.index] <= reciprocal_exponent;
+          gain[inverse_target.index] <= inverse_mantissa;
+          gain_exponent[inverse_target.index] <= inverse_exponent;
         end
         TO_SMOOTHER: begin
-          smoother_gain[reciprocal_tag.index] <= reciprocal_mantissa;
-          smoother_exponent[reciprocal_tag.index] <= reciprocal_exponent;
+          smoother_gain[inverse_target.index] <= inverse_mantissa;
+          smoother_exponent[inverse_target.index] <= inverse_exponent;
         end
         default: begin
-          count_mantissa[reciprocal_tag.index[0]] <= reciprocal_mantissa;
-          count_exponent[reciprocal_tag.index[0]] <= reciprocal_exponent;
+          count_mantissa[inverse_target.index[0]] <= inverse_mantissa;
+          count_exponent[inverse_target.index[0]] <= inverse_exponent;
         end
       endcase
     end

@@ -2,9 +2,9 @@
 //
 // Once both trackers offer a tap set and the queue entry is free, the deriver
 // turns each TRP's taps into a center tap and two side taps and pushes both
-// layers' taps as one queue entry. One serial multiplier and one reciprocal do
-// the arithmetic, in fixed phases that issue operations as fast as the unit
-// takes them and then wait for every result.
+// layers' taps as one queue entry. The arithmetic runs on the shared engine,
+// which the deriver holds for the whole pass, in fixed phases that issue
+// operations as fast as the engine takes them and then wait for every result.
 module tap_deriver
   import ussela_pnt_pkg::*;
   (
@@ -20,7 +20,19 @@ module tap_deriver
     output logic                  queue_valid,
     input  logic                  queue_ready,
     output layer_taps_t [1:0]     queue_taps,
-    output symbol_tag_t           queue_tag
+    output symbol_tag_t           queue_tag,
+    output logic                  engine_request,
+    input  logic                  engine_grant,
+    output logic                  engine_issue,
+    output engine_operation_t     engine_operation,
+    input  logic                  engine_accepting,
+    input  logic                  result_valid,
+    input  logic [5:0]            result_destination,
+    input  logic signed [37:0]    result,
+    input  logic                  inverse_valid,
+    input  logic [5:0]            inverse_destination,
+    input  logic [16:0]           inverse_mantissa,
+    input  logic [4:0]            inverse_exponent
   );
 
   localparam logic [15:0] AMPLITUDE_RESET = 16'd4096;
@@ -63,63 +75,20 @@ module tap_deriver
   logic         datapath_clock;
   logic [15:0]  amplitude [2];
 
-  // Operation register
-  typedef struct packed {
-    logic               multiply;
-    logic signed [31:0] left;
-    logic signed [25:0] right;
-    logic signed [23:0] value;
-    logic               accumulate;
-    logic               last_pass;
-    logic [5:0]         shift;
-    destination_t       destination;
-  } operation_t;
-
-  operation_t          next_operation;
-  operation_t          operation;
-  logic                operation_valid;
-  logic                operation_taken;
-  logic                multiply_issue;
-  logic                reciprocal_issue;
+  engine_operation_t   next_operation;
+  destination_t        next_destination;
   logic                trp;
   logic                second;
-  logic [31:0]         inverted_difference;
-  logic signed [31:0]  operand_a;
-
-  // Multiplier and write-back
-  typedef struct packed {
-    destination_t destination;
-    logic [5:0]   shift;
-  } operation_tag_t;
-
-  operation_tag_t      operation_tag;
-  logic                multiply_ready;
-  logic                product_valid;
-  logic signed [55:0]  product;
-  operation_tag_t      product_tag;
+  logic                begin_pass;
+  logic                written;
+  logic                inverted;
   destination_t        write_destination;
-  logic signed [32:0]  shifted;
-  logic                round_bit;
-  logic                in_range;
-  logic                negative;
-  logic                write_back;
-  logic [31:0]         result_unsigned;
-  logic signed [31:0]  result_wide;
-  logic signed [31:0]  result_narrow;
-  logic signed [11:0]  result_center;
-  logic signed [7:0]   result_side;
-
-  // Reciprocal
-  logic                reciprocal_ready;
-  logic                reciprocal_valid;
-  logic [16:0]         reciprocal_mantissa;
-  logic [4:0]          reciprocal_exponent;
-  logic                reciprocal_tag;
+  logic                unused_result;
 
   // Working registers
   logic [31:0]         gain [2];
-  logic [16:0]         inverse_mantissa [2];
-  logic [4:0]          inverse_exponent [2];
+  logic [16:0]         reciprocal_mantissa [2];
+  logic [4:0]          reciprocal_exponent [2];
   logic signed [31:0]  ratio [8];
   logic signed [11:0]  center [4];
   logic signed [7:0]   side [8];
@@ -129,24 +98,6 @@ module tap_deriver
   logic signed [23:0]  side_i [2][2];
   logic signed [23:0]  side_q [2][2];
   logic                unused_config;
-
-  function automatic logic signed [33:0] clamp(
-      input logic signed [32:0] value,
-      input logic               round_up,
-      input logic               fits,
-      input logic               below,
-      input logic signed [33:0] low,
-      input logic signed [33:0] high);
-    if (!fits) begin
-      clamp = below ? low : high;
-    end else if (34'(value) >= high) begin
-      clamp = high;
-    end else if (34'(value) < low) begin
-      clamp = low;
-    end else begin
-      clamp = 34'(value) + 34'(round_up);
-    end
-  endfunction
 
   assign unused_config = ^{layer_config[0].first_start, layer_config[0].spacing, layer_config[0].count,
                            layer_config[0].length, layer_config[0].seed,
@@ -184,10 +135,13 @@ module tap_deriver
   end
 
   assign items_left = (phase_items != 5'd0) && (item != phase_items);
-  assign issue = items_left && (!operation_valid || operation_taken);
-  assign completing = write_back || reciprocal_valid;
+  assign issue = items_left && engine_accepting;
+  assign written = engine_grant && result_valid;
+  assign inverted = engine_grant && inverse_valid;
+  assign completing = written || inverted;
   assign phase_done = !items_left && ((in_flight == 4'd0) || ((in_flight == 4'd1) && completing));
   assign start = (phase == IDLE) && (&taps_valid) && !queue_valid;
+  assign begin_pass = start && engine_grant;
 
   // Sequencer
   always_ff @(posedge clock) begin
@@ -199,7 +153,7 @@ module tap_deriver
       config_taken <= 1'b0;
     end else begin
       in_flight <= in_flight + 4'(issue ? 1 : 0) - 4'(completing ? 1 : 0);
-      config_taken <= start && taps_tag[0].slot_first;
+      config_taken <= begin_pass && taps_tag[0].slot_first;
 
       if (issue) begin
         item <= item + 5'd1;
@@ -211,7 +165,7 @@ module tap_deriver
 
       case (phase)
         IDLE: begin
-          if (start) begin
+          if (begin_pass) begin
             phase <= PRODUCTS;
           end
         end
@@ -242,26 +196,32 @@ module tap_deriver
   // since the side taps no longer need them.
   assign taps_ready = {2{phase == TAKE}};
 
+  // The engine is held for the whole pass
+  assign engine_request = start || (phase != IDLE);
+  assign engine_issue = issue;
+  assign engine_operation = next_operation;
+
   // Stage copy of the amplitudes
   always_ff @(posedge clock) begin
     if (reset) begin
       amplitude[0] <= AMPLITUDE_RESET;
       amplitude[1] <= AMPLITUDE_RESET;
-    end else if (start && taps_tag[0].slot_first) begin
+    end else if (begin_pass && taps_tag[0].slot_first) begin
       amplitude[0] <= layer_config[0].amplitude;
       amplitude[1] <= layer_config[1].amplitude;
     end
   end
 
   // Next operation, from the phase and the item. Pairs of products issued in
-  // a row are summed, the second with accumulate set. Each operation is
-  // registered before the subtraction that forms its multiplicand, so the
-  // item selects and the adder fall in different cycles.
+  // a row are summed, the second with accumulate set. The engine registers
+  // each operation before the subtraction that forms its multiplicand. The
+  // last pass follows the multiplicand's width in 13-bit slices.
   always_comb begin
     next_operation = '0;
     next_operation.multiply = (phase != RECIPROCALS);
-    next_operation.last_pass = 1'b1;
-    next_operation.destination = '{TO_NONE, 3'd0};
+    next_operation.last_pass = 2'd1;
+    next_operation.format = FORMAT_SIGNED_32;
+    next_destination = '{TO_NONE, 3'd0};
     trp = 1'b0;
     second = item[0];
 
@@ -272,22 +232,23 @@ module tap_deriver
         next_operation.shift = 6'd16;
         if (item[4]) begin
           trp = item[1];
-          next_operation.left = 32'(second ? center_q[trp] : center_i[trp]);
+          next_operation.left = 38'(second ? center_q[trp] : center_i[trp]);
           next_operation.value = second ? center_q[trp] : center_i[trp];
-          next_operation.destination = '{second ? TO_GAIN : TO_NONE, {2'd0, trp}};
+          next_destination = '{second ? TO_GAIN : TO_NONE, {2'd0, trp}};
+          next_operation.format = FORMAT_UNSIGNED_32;
         end else begin
           trp = item[2];
           case ({item[1], second})
             2'b00: begin
-              next_operation.left = 32'(side_i[trp][item[3]]);
+              next_operation.left = 38'(side_i[trp][item[3]]);
               next_operation.value = center_i[trp];
             end
             2'b01: begin
-              next_operation.left = 32'(side_q[trp][item[3]]);
+              next_operation.left = 38'(side_q[trp][item[3]]);
               next_operation.value = center_q[trp];
             end
             2'b10: begin
-              next_operation.left = 32'(side_q[trp][item[3]]);
+              next_operation.left = 38'(side_q[trp][item[3]]);
               next_operation.value = center_i[trp];
             end
             default: begin
@@ -295,56 +256,60 @@ module tap_deriver
               next_operation.value = center_q[trp];
             end
           endcase
-          next_operation.destination = '{second ? TO_WIDE : TO_NONE, {trp, item[3], item[1]}};
+          next_destination = '{second ? TO_WIDE : TO_NONE, {trp, item[3], item[1]}};
         end
       end
 
       // reciprocal(|x0|^2), the TRP in the destination index
       RECIPROCALS: begin
-        next_operation.left = gain[item[0]];
-        next_operation.destination = '{TO_NONE, {2'd0, item[0]}};
+        next_operation.left = 38'(gain[item[0]]);
+        next_destination = '{TO_NONE, {2'd0, item[0]}};
       end
 
       // q = w' / |x0|^2 for items 0 to 7, g = A / |x0|^2 for items 8 and 9
       SCALE: begin
         if (item[3]) begin
           trp = item[0];
-          next_operation.last_pass = 1'b0;
-          next_operation.left = 32'(amplitude[trp]);
+          next_operation.left = 38'(amplitude[trp]);
           next_operation.shift = 6'd8;
-          next_operation.destination = '{TO_GAIN, {2'd0, trp}};
+          next_destination = '{TO_GAIN, {2'd0, trp}};
+          next_operation.format = FORMAT_UNSIGNED_32;
         end else begin
           trp = item[2];
-          next_operation.left = ratio[item[2:0]];
-          next_operation.shift = 6'(inverse_exponent[trp]);
-          next_operation.destination = '{TO_NARROW, item[2:0]};
+          next_operation.last_pass = 2'd2;
+          next_operation.left = 38'(ratio[item[2:0]]);
+          next_operation.shift = 6'(reciprocal_exponent[trp]);
+          next_destination = '{TO_NARROW, item[2:0]};
+          next_operation.format = FORMAT_SIGNED_18;
         end
-        next_operation.value = 24'(inverse_mantissa[trp]);
+        next_operation.value = 24'(reciprocal_mantissa[trp]);
       end
 
       // c0 = g conj(x0)
       CENTER: begin
         trp = item[1];
-        next_operation.shift = 6'(inverse_exponent[trp]) + 6'd6;
+        next_operation.shift = 6'(reciprocal_exponent[trp]) + 6'd6;
         if (item[0]) begin
           next_operation.right = 26'(gain[trp][24:0]);
           next_operation.value = center_q[trp];
         end else begin
-          next_operation.left = 32'(gain[trp][24:0]);
+          next_operation.left = 38'(gain[trp][24:0]);
           next_operation.value = center_i[trp];
         end
-        next_operation.destination = '{TO_CENTER, {1'b0, item[1:0]}};
+        next_destination = '{TO_CENTER, {1'b0, item[1:0]}};
+        next_operation.format = FORMAT_SIGNED_12;
       end
 
       // cs = -(q c0), with the center tap as the one-pass multiplicand
       SIDE: begin
         next_operation.accumulate = second;
-        next_operation.last_pass = 1'b0;
+        next_operation.last_pass = 2'd0;
+        next_operation.format = FORMAT_SIGNED_8;
         trp = item[3];
         next_operation.shift = 6'd17;
         case ({item[1], second})
           2'b00: begin
-            next_operation.left = 32'(center[{trp, 1'b1}]);
+            next_operation.left = 38'(center[{trp, 1'b1}]);
             next_operation.value = 24'(ratio[{item[3:2], 1'b1}]);
           end
           2'b01: begin
@@ -360,136 +325,37 @@ module tap_deriver
             next_operation.value = 24'(ratio[{item[3:2], 1'b1}]);
           end
         endcase
-        next_operation.destination = '{second ? TO_SIDE : TO_NONE, {item[3:2], item[1]}};
+        next_destination = '{second ? TO_SIDE : TO_NONE, {item[3:2], item[1]}};
       end
 
       default: begin
       end
     endcase
+
+    next_operation.destination = next_destination;
   end
 
-  // Operation register
-  assign operation_taken = operation_valid && (operation.multiply ? multiply_ready : reciprocal_ready);
-
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      operation_valid <= 1'b0;
-    end else if (issue) begin
-      operation_valid <= 1'b1;
-    end else if (operation_taken) begin
-      operation_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge datapath_clock) begin
-    if (issue) begin
-      operation <= next_operation;
-    end
-  end
-
-  assign multiply_issue = operation_valid && operation.multiply;
-  assign reciprocal_issue = operation_valid && !operation.multiply;
-
-  // left - right as ~(~left + right)
-  prefix_adder #(
-    .WIDTH (32)
-  ) difference_adder (
-    .addend_a (~operation.left),
-    .addend_b (32'(operation.right)),
-    .sum      (inverted_difference)
-  );
-
-  assign operand_a = ~inverted_difference;
-  assign operation_tag = '{operation.destination, operation.shift};
-
-  // Multiplier, shift and write-back
-  serial_multiplier #(
-    .A_WIDTH   (32),
-    .B_WIDTH   (24),
-    .C_WIDTH   (1),
-    .A_SLICE   (16),
-    .P_WIDTH   (56),
-    .TAG_WIDTH ($bits(operation_tag_t))
-  ) product_unit (
-    .clock        (datapath_clock),
-    .reset        (reset),
-    .in_valid     (multiply_issue),
-    .in_ready     (multiply_ready),
-    .multiplicand (operand_a),
-    .multiplier   (operation.value),
-    .addend       (1'b0),
-    .accumulate   (operation.accumulate),
-    .last_pass    (operation.last_pass),
-    .in_tag       (operation_tag),
-    .out_valid    (product_valid),
-    .product      (product),
-    .out_tag      (product_tag)
-  );
-
-  rounding_shifter #(
-    .P_WIDTH (56),
-    .F_WIDTH (33)
-  ) shifter (
-    .clock     (datapath_clock),
-    .product   (product),
-    .shift     (product_tag.shift),
-    .shifted   (shifted),
-    .round_bit (round_bit),
-    .in_range  (in_range),
-    .negative  (negative)
-  );
-
-  always_ff @(posedge datapath_clock) begin
-    if (reset) begin
-      write_back <= 1'b0;
-    end else begin
-      write_back <= product_valid;
-    end
-  end
-
-  always_ff @(posedge datapath_clock) begin
-    write_destination <= product_tag.destination;
-  end
-
-  assign result_unsigned = 32'(clamp(shifted, round_bit, in_range, negative, 34'sd0, 34'sd4294967295));
-  assign result_wide = 32'(clamp(shifted, round_bit, in_range, negative, -34'sd2147483648, 34'sd2147483647));
-  assign result_narrow = 32'(clamp(shifted, round_bit, in_range, negative, -34'sd131072, 34'sd131071));
-  assign result_center = 12'(clamp(shifted, round_bit, in_range, negative, -34'sd2048, 34'sd2047));
-  assign result_side = 8'(clamp(shifted, round_bit, in_range, negative, -34'sd128, 34'sd127));
-
-  // Reciprocal of |x0|^2
-  reciprocal #(
-    .TAG_WIDTH (1)
-  ) divider (
-    .clock     (datapath_clock),
-    .reset     (reset),
-    .in_valid  (reciprocal_issue),
-    .in_ready  (reciprocal_ready),
-    .divisor   (operation.left),
-    .in_tag    (operation.destination.index[0]),
-    .out_valid (reciprocal_valid),
-    .mantissa  (reciprocal_mantissa),
-    .exponent  (reciprocal_exponent),
-    .out_tag   (reciprocal_tag)
-  );
+  // Results of the engine
+  assign write_destination = destination_t'(result_destination);
+  assign unused_result = ^{result[37:32], inverse_destination[5:1]};
 
   // Datapath registers
   always_ff @(posedge datapath_clock) begin
-    if (write_back) begin
+    if (written) begin
       case (write_destination.target)
-        TO_GAIN: gain[write_destination.index[0]] <= result_unsigned;
-        TO_WIDE: ratio[write_destination.index] <= result_wide;
-        TO_NARROW: ratio[write_destination.index] <= result_narrow;
-        TO_CENTER: center[write_destination.index[1:0]] <= result_center;
-        TO_SIDE: side[write_destination.index] <= result_side;
+        TO_GAIN: gain[write_destination.index[0]] <= result[31:0];
+        TO_WIDE: ratio[write_destination.index] <= result[31:0];
+        TO_NARROW: ratio[write_destination.index] <= result[31:0];
+        TO_CENTER: center[write_destination.index[1:0]] <= result[11:0];
+        TO_SIDE: side[write_destination.index] <= result[7:0];
         default: begin
         end
       endcase
     end
 
-    if (reciprocal_valid) begin
-      inverse_mantissa[reciprocal_tag] <= reciprocal_mantissa;
-      inverse_exponent[reciprocal_tag] <= reciprocal_exponent;
+    if (inverted) begin
+      reciprocal_mantissa[inverse_destination[0]] <= inverse_mantissa;
+      reciprocal_exponent[inverse_destination[0]] <= inverse_exponent;
     end
 
     if (phase == TAKE) begin

@@ -102,6 +102,22 @@ module ussela_pnt
   logic [LAYERS-1:0][7:0]       store_address;
   logic [LAYERS-1:0][63:0]      store_data;
 
+  // arithmetic engine, clients 0 and 1 the trackers and 2 the deriver
+  localparam int CLIENTS = 3;
+  localparam int DERIVER = 2;
+  logic [CLIENTS-1:0]           engine_request;
+  logic [CLIENTS-1:0]           engine_grant;
+  logic [CLIENTS-1:0]           engine_issue;
+  engine_operation_t [CLIENTS-1:0] engine_operation;
+  logic                         engine_accepting;
+  logic                         result_valid;
+  logic [5:0]                   result_destination;
+  logic signed [37:0]           result;
+  logic                         inverse_valid;
+  logic [5:0]                   inverse_destination;
+  logic [16:0]                  inverse_mantissa;
+  logic [4:0]                   inverse_exponent;
+
   // tap queue
   logic                         queue_valid;
   logic                         queue_ready;
@@ -256,7 +272,19 @@ module ussela_pnt
       .store_valid(store_valid[l]),
       .store_ready(store_ready[l]),
       .store_address(store_address[l]),
-      .store_data(store_data[l])
+      .store_data(store_data[l]),
+      .engine_request(engine_request[l]),
+      .engine_grant(engine_grant[l]),
+      .engine_issue(engine_issue[l]),
+      .engine_operation(engine_operation[l]),
+      .engine_accepting(engine_accepting),
+      .result_valid(result_valid),
+      .result_destination(result_destination),
+      .result(result),
+      .inverse_valid(inverse_valid),
+      .inverse_destination(inverse_destination),
+      .inverse_mantissa(inverse_mantissa),
+      .inverse_exponent(inverse_exponent)
     );
 
     // buffer sides combined, the writer's address while it writes
@@ -347,7 +375,39 @@ module ussela_pnt
     .queue_valid(queue_valid),
     .queue_ready(queue_ready),
     .queue_taps(queue_taps),
-    .queue_tag(queue_tag)
+    .queue_tag(queue_tag),
+    .engine_request(engine_request[DERIVER]),
+    .engine_grant(engine_grant[DERIVER]),
+    .engine_issue(engine_issue[DERIVER]),
+    .engine_operation(engine_operation[DERIVER]),
+    .engine_accepting(engine_accepting),
+    .result_valid(result_valid),
+    .result_destination(result_destination),
+    .result(result),
+    .inverse_valid(inverse_valid),
+    .inverse_destination(inverse_destination),
+    .inverse_mantissa(inverse_mantissa),
+    .inverse_exponent(inverse_exponent)
+  );
+
+  arithmetic_engine #(
+    .CLIENTS(CLIENTS)
+  ) u_engine (
+    .clock(core_clk),
+    .reset(core_reset),
+    .scan_enable(scan_en),
+    .request(engine_request),
+    .grant(engine_grant),
+    .issue(engine_issue),
+    .operation_in(engine_operation),
+    .accepting(engine_accepting),
+    .result_valid(result_valid),
+    .result_destination(result_destination),
+    .result(result),
+    .inverse_valid(inverse_valid),
+    .inverse_destination(inverse_destination),
+    .inverse_mantissa(inverse_mantissa),
+    .inverse_exponent(inverse_exponent)
   );
 
   tap_store u_tap_store (

@@ -68,4 +68,33 @@ package ussela_pnt_pkg;
     logic signed [7:0]  cm_q;
   } layer_taps_t;
 
+  // Result formats of the arithmetic engine
+  typedef enum logic [3:0] {
+    FORMAT_RAW,
+    FORMAT_SIGNED_24,
+    FORMAT_UNSIGNED_24,
+    FORMAT_GAIN,
+    FORMAT_UNSIGNED_32,
+    FORMAT_SIGNED_32,
+    FORMAT_SIGNED_18,
+    FORMAT_SIGNED_12,
+    FORMAT_SIGNED_8
+  } result_format_t;
+
+  // One operation of the arithmetic engine. A multiply forms
+  // (left - right) value + addend and narrows it by shift into format; a
+  // reciprocal takes left + right. The destination is the client's own code.
+  typedef struct packed {
+    logic               multiply;
+    logic signed [37:0] left;
+    logic signed [25:0] right;
+    logic signed [23:0] value;
+    logic signed [40:0] addend;
+    logic               accumulate;
+    logic [1:0]         last_pass;
+    logic [5:0]         shift;
+    result_format_t     format;
+    logic [5:0]         destination;
+  } engine_operation_t;
+
 endpackage

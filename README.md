@@ -40,9 +40,17 @@ gives every figure per mode and corner.
 
 ## Status
 
-The RTL is frozen at commit 6901bac, as the specification's section RTL
-freeze states. After the freeze an RTL change needs a reason from a report,
-a review finding or a failing test, given in its commit.
+Release 1.0 is the signed-off release (section Release 1.0). The table
+above gives its figures. The head is release 1.1 in progress, which
+recovers area by sharing one arithmetic engine among both trackers and the
+tap deriver, as the specification's sections Normal operation and RTL
+freeze describe. At the head the RTL passes every bench run, coverage
+(99.9% of lines, 99.2% of branches) and mutants (26 of 30, 20 of 20
+control) in run `rtl-1.1a`, and the placed trial `place-1.1a` holds 70,127
+cells on a 205.0 x 234.6 um die. The head is not signed off, and its
+layout is not yet routed.
+
+For release 1.0, the RTL was frozen at commit 6901bac.
 
 The block is signed off. The release build `release-b` was built from an
 empty folder and its release sign-off run (`release-1.0`, commit 0808468)
