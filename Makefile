@@ -7,7 +7,7 @@ SIGNOFF_DIR := build/signoff
 
 include flow/flow.mk
 
-.PHONY: all test cases model_test bench mutants early scan_shift four_state clean
+.PHONY: all test cases model_test bench mutants early scan_shift four_state engine_unit clean
 
 all: place
 
@@ -31,6 +31,10 @@ scan_shift: $(FLOW_DIR)/placed.odb
 
 four_state:
 	bash scripts/four_state.sh
+
+# The arithmetic engine alone against the model's arithmetic
+engine_unit:
+	bash tests/engine_unit/run_engine_unit.sh build/engine_unit
 
 # Constraints and taps on the placed database
 early: $(FLOW_DIR)/placed.odb

@@ -127,10 +127,13 @@ as they arrived with the symbol's first tone.
 
 Symbol ``n`` is output once the totals of symbol ``n+1`` are final, or at
 once after its own totals where it carries ``in_burst_end``. With
-``out_ready`` high the last beat of symbol ``n`` leaves within 2,200 cycles of
-the last input beat of symbol ``n+1`` at L = 2 (3,800 at L = 1). A
+``out_ready`` high the last beat of symbol ``n`` leaves within 2,300 cycles of
+the last input beat of symbol ``n+1`` at L = 2 (3,900 at L = 1). A
 burst-end symbol is drained right after the symbol before it, so its last
-beat leaves within 4,000 cycles (7,000 at L = 1) of its own last input beat. A tone read
+beat leaves within 4,100 cycles (7,100 at L = 1) of its own last input beat.
+These bounds hold when each symbol ends at least 250 cycles after the one
+before, as every full symbol does. A shorter symbol sent closely behind
+another waits for the shared arithmetic and can add about 30 cycles. A tone read
 from a buffer reaches the output port within 9 cycles. The count runs from the
 cycle in which the read of the word that holds the tone is issued to the first
 cycle in which the tone stands on the output with ``out_valid`` high, and it

@@ -109,15 +109,21 @@ falls, and a client lowers its request only after every result of its pass
 has come back, so every result belongs to the client that holds the grant.
 A tracker requests when it has totals and holds the engine until its
 smoothing is written back. The deriver requests when both tap sets are
-offered and the queue entry is free, and holds it to the last side tap.
+offered and the queue entry is free, and holds it to the last side tap. A
+tracker takes new totals, and so asks for the engine, only after the deriver
+has taken its tap set (both sets at a burst end). A later symbol's pass
+therefore never overtakes the deriver's pass of an earlier one, and the
+deriver never waits behind a tracker that waits for it.
 
 An operation (``engine_operation_t``) is issued with ``engine_issue`` while
 ``engine_accepting`` is high and moves into the engine's operation register.
 A multiply forms ``(left - right) value + addend`` over 38 x 24 bits in
-13-bit slices of the multiplicand, takes ``last_pass + 1`` passes, or the
-previous product in place of the addend with ``accumulate``, and narrows the
+13-bit slices of the multiplicand, takes ``last_pass + 1`` passes, adds the
+previous product as well with ``accumulate`` (the clients then give a zero
+addend), and narrows the
 product by ``shift`` with round half up into its ``format``, one of the
-saturating widths of the section Numerics or the raw shifted value. The
+saturating widths of the section Numerics (the gains' limit of 65,536
+among them) or the raw shifted value. The
 narrowed value returns on ``result`` with ``result_valid`` and the
 operation's ``destination``, a code of the client's own. A reciprocal takes
 ``left + right`` and returns on ``inverse_mantissa`` and ``inverse_exponent``
@@ -130,8 +136,8 @@ Tap sets and the tap store
 Each ``kalman_tracker`` (parameter ``TRP``) delivers ``taps_valid``,
 ``taps_ready``, ``taps`` (``tracked_taps_t``) and ``taps_tag``, the tag of the
 symbol that the taps are for. For a burst-end symbol it delivers the smoothed
-set of the symbol before, then the filtered set of the burst-end symbol. It
-writes the tap store through ``store_valid``, ``store_ready``,
+set of the symbol before, then the filtered set of the burst-end symbol, or
+the filtered set alone where the burst-end symbol is a restart. It writes the tap store through ``store_valid``, ``store_ready``,
 ``store_address[7:0]`` and ``store_data[63:0]``, four words per symbol,
 entry 3 last. It takes ``trp_config`` (``trp_config_t``) from the active bank
 and loads its stage copy when it takes the totals of a slot's first symbol.

@@ -53,7 +53,9 @@ reset, or after a symbol marked with ``in_burst_end``, restarts each filter
 from its own observation. A burst-end symbol is equalized with its filtered
 taps, because no later symbol smooths it. At a burst end two tap sets are
 derived together, the smoothed taps of the symbol before it and the filtered
-taps of the burst-end symbol itself, and the queue holds both.
+taps of the burst-end symbol itself, and the queue holds both. A burst-end
+symbol that is itself a restart has nothing to smooth, so only its filtered
+taps are derived.
 
 Timing budget of one symbol
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -74,7 +76,12 @@ the engine costs three cycles, so the taps of symbol n are in the queue about
 620 cycles after the last tone of symbol n+1. At a burst end the deriver runs
 a second pass for the burst-end symbol's filtered taps, which are queued
 about 760 cycles after its last tone. Both lie inside the 1,000-cycle
-deadline. From the last input tone of symbol n+1 to the last output beat of
+deadline. A tracker takes the next totals only after the deriver has taken
+its tap sets, so a later symbol never overtakes the deriver. The deadline
+therefore holds for every symbol that ends at least 250 cycles after the one
+before, which every full symbol does. A short symbol sent closely behind
+another waits for the engine, and its predecessor's taps can be queued about
+30 cycles late (design review record, the shared engine's findings). From the last input tone of symbol n+1 to the last output beat of
 symbol n the block therefore needs about 2,300 cycles at L = 2 and about
 3,800 at L = 1, well inside the 8,920-cycle symbol period. The workload figure
 ``drain_cycles`` measures this time at the ports, and the figure
@@ -263,7 +270,7 @@ smoothed on a restart symbol.
 
 The tap set for symbol ``n-1`` is ``xs`` of every tap of both TRPs. For a
 burst-end symbol ``n`` the tracker also delivers ``xn`` as its tap set, after
-the smoothed set of ``n-1``.
+the smoothed set of ``n-1``, or only ``xn`` where ``n`` is a restart symbol.
 
 The tracker writes the filtered values of every symbol into the tap store
 (section Tap store).
@@ -432,12 +439,14 @@ cells with 10,805 flops (run record Trial placement).
 Floorplan
 ---------
 
-The macros take 6 x 33.25 x 84.0 + 16.72 x 42.0 = 17,460 um2. In the trial
-floorplan, after synthesis buffers were removed, the standard cells took
-9,419 um2, so 54% starting utilization gives a core of
-(9,419 + 17,460) / 0.54 = 49,780 um2. The flow made it 208.4 x 238.7 um
-(49,738 um2 after rounding to rows and tracks, 1.145:1), portrait so that the middle band is tall enough for the
-lanes.
+The macros take 6 x 33.25 x 84.0 + 16.72 x 42.0 = 17,460 um2. In the
+release 1.1 floorplan, after synthesis buffers were removed, the standard
+cells took 7,994 um2, so 54% starting utilization gives a core of
+(7,994 + 17,460) / 0.54 = 47,137 um2. The flow made it 202.8 x 232.2 um
+(47,083 um2 after rounding to rows and tracks, 1.145:1), portrait so that
+the middle band is tall enough for the lane. With the 1.08 um margin the die
+is 205.0 x 234.6 um, 48,082 um2, against 51,944 um2 in release 1.0, whose
+netlist took 9,419 um2 of cells on a 208.4 x 238.7 um core.
 
 ==========================  ==============================================================
 Region                      Contents and size
@@ -447,12 +456,12 @@ wide                        front of the pins on its west edge. Layer 0 in MX fl
                             the north edge, layer 1 in R0 flush with the south edge, so the
                             clock and address pins of both rows face the middle band
 Middle band of the east,    Writers, buffer selects, tap queue, the lane and the egress,
-238.7 - 2 x 84 = 70.7 um    with the output pins at mid-height on the east edge
+232.2 - 2 x 84 = 64.2 um    with the output pins at mid-height on the east edge
 tall
-West, 208.4 - 135.75 =       Input pins at mid-height, ingress and correlators by them, the
-72.6 um wide                trackers, the deriver and the registers toward the centre, and
-                            the tap store flush with the south edge at the region's east
-                            end, beside the register pins
+West, 202.8 - 135.75 =      Input pins at mid-height, ingress and correlators by them, the
+67.0 um wide                trackers, the engine, the deriver and the registers toward the
+                            centre, and the tap store flush with the south edge at the
+                            region's east end, beside the register pins
 ==========================  ==============================================================
 
 The channels in front of the buffers take logic only at 30% density during
@@ -471,6 +480,21 @@ Clock tree
 buffer clock pins in the east within 350 ps at the slow corner, with at most
 80 ps of skew over every sink, SRAM clock pins included. The tree is planned
 stage by stage at the slow corner.
+
+The skew limit is judged on the spread of ``core_clk`` arrivals over every
+sink, without derates, at SS, TT and FF in both modes, as the project's
+clock report measures it. The requirement pairs the limit with the insertion
+delay from the corner pin, and both describe the tree as built. The timer's
+skew of related register pairs adds the 5% derates, the clock uncertainty
+and the reconvergence credit, which sign-off already applies to every setup
+and hold check, so a limit on it would count the same variation twice. It
+also sees only pairs that share a path, and its worst pairs are intended
+offsets, such as a clock gate above its registers or the early tap store
+clock, whose paths pass with margin. The pair skew script reports it beside
+the spread at SS in both modes (release 1.0, run ``skew-a``: 133.8 ps of
+setup skew in the timer's terms, 103.8 ps without the uncertainty, against a
+spread of 60.7 ps). The spread counts every sink and bounds the nominal skew
+of any pair.
 
 =============================================  ==========
 Stage                                          ps
@@ -519,9 +543,25 @@ the sinks' centroid and buffers the wire from the pin to it.
 Clock wires are estimated on M5 (about 19 ohm/um, against the platform's
 average of 51 ohm/um), where the tree is built. The SRAM clock pins are taken
 off the register tree while it is built and hung back onto it afterwards, so
-they are not balanced on a separate macro tree. They are scheduled 20 to
-40 ps early at the slow corner, and hold at their inputs is repaired with
-delay cells. Port registers stay within 30 ps of the
+they are not balanced on a separate macro tree. The tree stage aims each
+SRAM clock pin at 30 ps ahead of the register mean at the slow corner, and
+hold at their inputs is repaired with delay cells.
+
+The window that the SRAM clocks must meet comes from their own paths. A
+clock pin that arrives d ps later gives its read data 1.05 d ps less setup
+and its inputs 1.05 d ps less hold at the 5% derate, and the reverse for an
+earlier pin. From the worst slack of the read data into the lane and the tap
+store's readers and of the address, data and enables into each macro, at SS
+and at FF with the macros' 10% derate, each SRAM has a range of offsets in
+which every one of these paths still passes. In release 1.0 (run
+``window-a``) the tightest range ran from 16.2 ps to 170.1 ps ahead at SS,
+bounded late by input hold at FF (19.2 ps of slack at the address of
+``u_layer0_buffer1``) and early by the read hold of the tap store. The skew
+limit of 80 ps over every sink, SRAM pins included, bounds the early side
+more tightly, at about 60 ps for that tree. The 20 to 40 ps of the first plan
+was therefore a design choice inside this window, and the flow's own SRAM
+window script derives the ranges again for each routed block and fails where
+an SRAM clock lies outside its own range. Port registers stay within 30 ps of the
 mean arrival, the sign-off limit for ASAP7. After the tree the constraints are
 read again with the clock propagated, and setup and hold are repaired at the
 slow and fast corners, with ``scan_en`` left free so that shift paths are
@@ -588,7 +628,7 @@ RTL freeze
 Release 1.0 froze the RTL at commit 6901bac, the last change to ``rtl/``
 before its first routed run, and its routed runs called for no RTL change.
 Release 1.0 was signed off with 86,701 placed cells, 1.8 times the planned
-49,000. The run record Area by unit traced the excess to the trackers and the
+49,000. The run record Area by unit of release 1.0 traced the excess to the trackers and the
 deriver, which each carried their own multiplier, reciprocal and rounding
 shifter for work that takes a few hundred cycles per symbol. Release 1.1
 therefore shares one arithmetic engine among the three (section Normal

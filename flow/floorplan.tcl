@@ -16,9 +16,71 @@ remove_buffers
 repair_tie_fanout -separation 0.5 [get_lib_pins TIELOx1_ASAP7_75t_L/L]
 repair_tie_fanout -separation 0.5 [get_lib_pins TIEHIx1_ASAP7_75t_L/H]
 
+# Unloaded cells
+# ABC builds the adders' sums from cells of its own, so some kept prefix
+# nodes drive nothing. Such cells go, in rounds, because removing one can
+# leave its drivers unloaded too. Flip-flops stay, since scan takes them all.
+proc unloaded_cells {block} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential] || [$master getType] ne "CORE"} {
+      continue
+    }
+    set outputs 0
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      incr outputs
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      if {[llength [$net getBTerms]] > 0} {
+        set loaded 1
+      }
+      foreach other [$net getITerms] {
+        if {[$other isInputSignal]} {
+          set loaded 1
+        }
+      }
+    }
+    if {$outputs > 0 && !$loaded} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+set block [ord::get_db_block]
+set removed 0
+set unloaded [unloaded_cells $block]
+while {[llength $unloaded] > 0} {
+  foreach inst $unloaded {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm isOutputSignal]} {
+        lappend nets $net
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach net $nets {
+      if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+  incr removed [llength $unloaded]
+  set unloaded [unloaded_cells $block]
+}
+puts "removed $removed unloaded cells"
+
 # Outline
 # The core is sized from cell and macro area at 54%, as the flow's
-# CORE_UTILIZATION counts it, portrait at the plan's 227 by 198 um.
+# CORE_UTILIZATION counts it, portrait at the aspect ratio of the plan.
 initialize_floorplan -utilization 54 -aspect_ratio 1.146 -core_space 1.08 -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl
 
@@ -28,7 +90,6 @@ source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-M7 -clock M5-M7
 
 # The cell area that sized the core is kept with the design for the floorplan check.
-set block [ord::get_db_block]
 set cell_area 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

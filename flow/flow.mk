@@ -69,7 +69,7 @@ $(eval $(call content_stamp,finish,$(FLOW_DIR)/6_eco.odb flow/finish.tcl flow/fi
 $(eval $(call content_stamp,views,$(FLOW_DIR)/6_final.odb flow/views.tcl $(FLOW_SETUP)))
 
 .PHONY: synth floorplan grid scan place placed_report check_floorplan slvt_share flow_ci
-.PHONY: cts global_route route eco gds handoff handoff_commit readback final_report clock_report power_sources signoff
+.PHONY: cts global_route route eco gds handoff handoff_commit readback final_report clock_report sram_window pair_skew power_sources signoff
 
 synth: $(FLOW_DIR)/1_synth.v
 $(FLOW_DIR)/1_synth.v: $(FLOW_STAMPS)/synth.sum
@@ -291,6 +291,25 @@ clock_report: $(CLOCK_ODB) $(HANDOFF_PROCESSES:%=$(HANDOFF_DIR)/ussela_pnt_%.spe
 		cat $(CLOCK_REPORT_DIR)/clock_$${mode}_$$corner.txt 2>/dev/null || tail -3 $(FLOW_LOGS)/clock_report_$${mode}_$$corner.log; \
 	done; done; exit $$status
 
+# Clock window of each SRAM from its own paths at SS and FF, and the timer's
+# skew of related register pairs at SS in both modes, on the routed block with
+# the hand-off parasitics. Both scripts take the build folder that holds
+# FLOW_DIR and HANDOFF_DIR.
+BUILD_DIR ?= $(patsubst %/,%,$(dir $(FLOW_DIR)))
+sram_window: $(FLOW_DIR)/6_final.odb $(HANDOFF_DIR)/ussela_pnt_SS.spef $(HANDOFF_DIR)/ussela_pnt_FF.spef
+	@mkdir -p $(FLOW_LOGS) $(FLOW_DIR)/reports
+	WINDOW_BUILD=$(BUILD_DIR) WINDOW_REPORT=$(FLOW_DIR)/reports/sram_window.txt \
+		$(OPENROAD) -no_init -no_splash -exit scripts/sram_window.tcl > $(FLOW_LOGS)/sram_window.log 2>&1 \
+		|| (tail -20 $(FLOW_LOGS)/sram_window.log; exit 1)
+	@cat $(FLOW_DIR)/reports/sram_window.txt
+
+pair_skew: $(FLOW_DIR)/6_final.odb $(HANDOFF_DIR)/ussela_pnt_SS.spef
+	@mkdir -p $(FLOW_LOGS) $(FLOW_DIR)/reports
+	SKEW_BUILD=$(BUILD_DIR) SKEW_REPORT=$(FLOW_DIR)/reports/pair_skew.txt \
+		$(OPENROAD) -no_init -no_splash -exit scripts/pair_skew.tcl > $(FLOW_LOGS)/pair_skew.log 2>&1 \
+		|| (tail -20 $(FLOW_LOGS)/pair_skew.log; exit 1)
+	@cat $(FLOW_DIR)/reports/pair_skew.txt
+
 # Sign-off of the routed block, and the project's own checks beside it. Every
 # part runs, and the target fails if any of them fails. The command's output
 # is kept in its log and shown at the end. SIGNOFF_FLAGS=--record
@@ -303,6 +322,8 @@ signoff: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds $(HANDOFF_VIEWS)
 	@mkdir -p $(FLOW_LOGS); status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) > $(FLOW_LOGS)/signoff_run.log 2>&1 & signoff_pid=$$!; \
 	$(MAKE) --no-print-directory clock_report CLOCK_ODB=$(FLOW_DIR)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory sram_window || status=1; \
+	$(MAKE) --no-print-directory pair_skew || status=1; \
 	$(MAKE) --no-print-directory slvt_share SLVT_CHECK_ODB=$(FLOW_DIR)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check_floorplan CHECK_ODB=$(FLOW_DIR)/6_final.odb || status=1; \
 	bash scripts/scan_shift.sh $(HANDOFF_DIR)/ussela_pnt.v || status=1; \

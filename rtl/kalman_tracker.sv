@@ -449,37 +449,47 @@ module kalman_tracker
 
   // Datapath registers
   always_ff @(posedge datapath_clock) begin
-    if (written) begin
-      case (write_destination.target)
-        TO_FILTERED_I: filtered_i[write_destination.index] <= result_signed;
-        TO_FILTERED_Q: filtered_q[write_destination.index] <= result_signed;
-        TO_STATE_I: state_i[write_destination.index] <= result_signed;
-        TO_STATE_Q: state_q[write_destination.index] <= result_signed;
-        TO_LAG: lag[write_destination.index[0]] <= result;
-        TO_PREDICTED: predicted[write_destination.index] <= result_unsigned;
-        TO_VARIANCE: variance[write_destination.index] <= result_unsigned;
-        TO_GAIN: gain[write_destination.index] <= present[write_destination.index] ? result_gain : '0;
-        TO_SMOOTHER: smoother_gain[write_destination.index] <= result_gain;
-        default: begin
-        end
-      endcase
+    // Writes go tap by tap, since a write through the 2-bit index would
+    // give each three-entry array a fourth word in synthesis.
+    for (int j = 0; j < 3; j++) begin
+      if (written && write_destination.index == 2'(j)) begin
+        case (write_destination.target)
+          TO_FILTERED_I: filtered_i[j] <= result_signed;
+          TO_FILTERED_Q: filtered_q[j] <= result_signed;
+          TO_STATE_I: state_i[j] <= result_signed;
+          TO_STATE_Q: state_q[j] <= result_signed;
+          TO_PREDICTED: predicted[j] <= result_unsigned;
+          TO_VARIANCE: variance[j] <= result_unsigned;
+          TO_GAIN: gain[j] <= present[j] ? result_gain : '0;
+          TO_SMOOTHER: smoother_gain[j] <= result_gain;
+          default: begin
+          end
+        endcase
+      end
+
+      if (inverted && inverse_target.index == 2'(j)) begin
+        case (inverse_target.target)
+          TO_GAIN: begin
+            gain[j] <= inverse_mantissa;
+            gain_exponent[j] <= inverse_exponent;
+          end
+          TO_SMOOTHER: begin
+            smoother_gain[j] <= inverse_mantissa;
+            smoother_exponent[j] <= inverse_exponent;
+          end
+          default: begin
+          end
+        endcase
+      end
     end
 
-    if (inverted) begin
-      case (inverse_target.target)
-        TO_GAIN: begin
-          gain[inverse_target.index] <= inverse_mantissa;
-          gain_exponent[inverse_target.index] <= inverse_exponent;
-        end
-        TO_SMOOTHER: begin
-          smoother_gain[inverse_target.index] <= inverse_mantissa;
-          smoother_exponent[inverse_target.index] <= inverse_exponent;
-        end
-        default: begin
-          count_mantissa[inverse_target.index[0]] <= inverse_mantissa;
-          count_exponent[inverse_target.index[0]] <= inverse_exponent;
-        end
-      endcase
+    if (written && write_destination.target == TO_LAG) begin
+      lag[write_destination.index[0]] <= result;
+    end
+
+    if (inverted && inverse_target.target == TO_COUNT) begin
+      count_mantissa[inverse_target.index[0]] <= inverse_mantissa;
+      count_exponent[inverse_target.index[0]] <= inverse_exponent;
     end
 
     if (phase == TAKE_TOTALS) begin

@@ -5,8 +5,8 @@
 // the current one. Stage 2 reduces the slice times the whole multiplier, with
 // the addend's slice, to carry-save rows, and stage 3 adds them to the
 // accumulator shifted down one slice and retires its low bits. With accumulate
-// set, the previous product replaces the addend, so two operations in a row
-// give a sum of two products.
+// set, the previous product is added as well, so two operations in a row
+// with the second's addend zero give a sum of two products.
 module serial_multiplier
   #(
     parameter int A_WIDTH = 38,

@@ -46,7 +46,7 @@ recovers area by sharing one arithmetic engine among both trackers and the
 tap deriver, as the specification's sections Normal operation and RTL
 freeze describe. At the head the RTL passes every bench run, coverage
 (99.9% of lines, 99.2% of branches) and mutants (26 of 30, 20 of 20
-control) in run `rtl-1.1a`, and the placed trial `place-1.1a` holds 70,127
+control) in run `rtl-1.1b`, and the placed trial `place-1.1b` holds 66,948
 cells on a 205.0 x 234.6 um die. The head is not signed off, and its
 layout is not yet routed.
 
