@@ -7,7 +7,7 @@ SIGNOFF_DIR := build/signoff
 
 include flow/flow.mk
 
-.PHONY: all test cases model_test bench mutants early scan_shift four_state engine_unit clean
+.PHONY: all test cases model_test bench mutants early scan_shift four_state engine_unit engine_monitor clean
 
 all: place
 
@@ -35,6 +35,10 @@ four_state:
 # The arithmetic engine alone against the model's arithmetic
 engine_unit:
 	bash tests/engine_unit/run_engine_unit.sh build/engine_unit
+
+# The engine's grant, order and queue latency, watched in every bench run
+engine_monitor:
+	bash tests/engine/run_engine_monitor.sh build/engine_monitor
 
 # Constraints and taps on the placed database
 early: $(FLOW_DIR)/placed.odb

@@ -263,3 +263,80 @@ Second reading
      - The prediction into a symbol uses that symbol's slot settings, and the
        one predicted variance serves both the update and the smoothing.
      - Case ``registers`` changes the process noise at the boundary
+
+Shared arithmetic engine
+------------------------
+
+Release 1.1 shares one multiplier, reciprocal and rounding shifter among both
+trackers and the tap deriver. The changed specification was reviewed the
+same way, against the requirements alone, with concrete cases worked through
+it. The review ran a burst end, one-symbol slots, a core reset and a commit
+during a pass, both TRPs at saturation, the drain at the longest schedule and
+the order of the three clients. Four findings came out of it. The cases that
+held are the burst end at the planned rate (second set queued about 760
+cycles after the last tone), settled timing (about 11,000 cycles, 2,200 at a
+burst end), one- and two-symbol slots, a commit or a core reset during a
+pass, and the widths of every operand on the engine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The interface promised the last beat of symbol n within 3,800 cycles
+       of the last input beat of symbol n+1 at L = 1, but the engine's
+       schedule gives about 3,801, and the timing budget's drain row
+       disagreed with the lane section.
+     - Medium
+     - The interface bounds became 2,300 and 3,900 cycles (4,100 and 7,100
+       at a burst end), for symbols that end at least 250 cycles apart, and
+       the specification gives the pass lengths and the queue times.
+     - Bench figure ``drain_cycles`` on ``workload`` (6,971 cycles in run
+       ``rtl-1.1a``) and the engine monitor's queue latency on every bench
+       run (run ``engmon-final``: 614 cycles for a smoothed set, 751 for a
+       burst end's filtered set)
+   * - E2
+     - With the trackers ahead of the deriver in priority, a tracker that
+       took the next symbol's totals while its own tap set waited could
+       overtake the deriver, either locking up the engine or queuing the
+       earlier taps about 1,100 cycles after the later symbol's last tone.
+     - High
+     - A tracker takes new totals, and asks for the engine, only once the
+       deriver has taken its tap sets, so no pass overtakes the deriver
+       (microarchitecture notes, section Arithmetic engine). A symbol of k
+       tones right behind another still delays the other's taps to about
+       1,220 - k cycles after its last tone, which the specification and
+       the interface now state.
+     - Engine monitor bound into every bench run (``make engine_monitor``):
+       no request while a tap set is offered, no grant overlap, no request
+       dropped with results in flight, queue latency per push (run
+       ``engmon-final``, 12 of 12 pass, 951 cycles at most, in
+       ``malformed``). A stimulus outside the bench with a short symbol of
+       8 to 300 tones gave 1,215 to 923 cycles, as stated.
+   * - E3
+     - The engine's formats were described as the saturating widths of the
+       numerics, which do not name the gains' limit of 65,536. With R = 0
+       and Q = 8,445,893 the unlimited gain is 65,537.
+     - Low
+     - The limit is the engine's gain format, named in the microarchitecture
+       notes.
+     - Engine unit test (``make engine_unit``, 1,840 vectors from the
+       model's arithmetic, run ``eu-head``), whose vector ``gain_clamp`` is
+       this case. A copy of the engine with the limit at 65,535 failed 16
+       vectors (run ``eu-head-bad-gain``). No case of the bench reaches the
+       limit.
+   * - E4
+     - A burst-end symbol that is itself a restart has nothing to smooth,
+       but the specification said that two tap sets are always derived at a
+       burst end.
+     - Low
+     - The specification and the microarchitecture notes say that only the
+       filtered set is derived for such a symbol.
+     - Engine monitor (one push for the symbol, seen in
+       ``resets_together``; a copy of the design that also delivered a
+       smoothed set failed that run)

@@ -132,8 +132,9 @@ the last input beat of symbol ``n+1`` at L = 2 (3,900 at L = 1). A
 burst-end symbol is drained right after the symbol before it, so its last
 beat leaves within 4,100 cycles (7,100 at L = 1) of its own last input beat.
 These bounds hold when each symbol ends at least 250 cycles after the one
-before, as every full symbol does. A shorter symbol sent closely behind
-another waits for the shared arithmetic and can add about 30 cycles. A tone read
+before, as every full symbol does. A symbol of k tones sent right behind
+another delays the other's taps to about 1,220 - k cycles after its own last
+tone, which adds up to about 220 cycles for a very short symbol. A tone read
 from a buffer reaches the output port within 9 cycles. The count runs from the
 cycle in which the read of the word that holds the tone is issued to the first
 cycle in which the tone stands on the output with ``out_valid`` high, and it

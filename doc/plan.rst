@@ -79,9 +79,11 @@ about 760 cycles after its last tone. Both lie inside the 1,000-cycle
 deadline. A tracker takes the next totals only after the deriver has taken
 its tap sets, so a later symbol never overtakes the deriver. The deadline
 therefore holds for every symbol that ends at least 250 cycles after the one
-before, which every full symbol does. A short symbol sent closely behind
-another waits for the engine, and its predecessor's taps can be queued about
-30 cycles late (design review record, the shared engine's findings). From the last input tone of symbol n+1 to the last output beat of
+before, which every full symbol does. When a symbol of k tones follows
+right behind another, its totals wait for the engine, and the taps of the
+symbol ahead of it are queued about 1,220 - k cycles after its last tone, up
+to about 220 cycles past the deadline for a very short symbol (design
+review record, section Shared arithmetic engine). From the last input tone of symbol n+1 to the last output beat of
 symbol n the block therefore needs about 2,300 cycles at L = 2 and about
 3,800 at L = 1, well inside the 8,920-cycle symbol period. The workload figure
 ``drain_cycles`` measures this time at the ports, and the figure
