@@ -431,12 +431,35 @@ Lane count and size
 
 The plan allowed one or two equalizer lanes, chosen at the first synthesis to
 come nearest 49,000 placed cells. A lane alone is about 10,000 cells, as
-planned, but the rest of the block came out well above its estimates (about
-11,000 cells for each tracker, 9,800 for the deriver and 5,700 for each
-correlator), so both choices lie above the plan. The block is therefore built
-with one lane (``LANES = 1``), which alternates between the layers and drains
-a symbol in 3,176 cycles. The synthesis of the trial placement gave 81,616
-cells with 10,805 flops (run record Trial placement).
+planned, but the rest of the block came out well above its estimates, so both
+choices lie above the plan. The block is therefore built with one lane
+(``LANES = 1``), which alternates between the layers and drains a symbol in
+3,176 cycles.
+
+Release 1.0 placed 86,701 cells. Its trackers and deriver each carried a
+multiplier, a reciprocal and a rounding shifter, and came to about 15,500
+cells for each tracker and 12,300 for the deriver in the flat netlist, against
+4,500 and 3,000 planned (run record Area by unit of release 1.0). Release 1.1
+shares one arithmetic engine among the three, and the units now take the
+figures below (run ``hier-1.1`` for the hierarchical count, ``place-1.1b``
+for the flat netlist). The placed trial of release 1.1 holds 66,948 cells.
+
+====================  ========  ==================  ===================
+Unit                  Planned   Release 1.0, flat   Release 1.1, flat
+====================  ========  ==================  ===================
+Tracker, each         4,500     15,500              4,500
+Tap deriver           3,000     12,253              1,808
+Arithmetic engine     (none)    (none)              15,014
+Correlator, each      2,300     7,100               7,100
+Equalizer, one lane   12,000    12,174              12,168
+Register file         2,500     4,033               4,050
+====================  ========  ==================  ===================
+
+The correlators stay at about three times their estimate, because the
+requirements fix their twelve saturating 26-bit adders and their one-register
+accumulator loops. The engine holds one copy of the multiplier, the
+reciprocal and the rounding shifter that release 1.0 had three times, with a
+24-bit multiplier input for the deriver's products.
 
 Floorplan
 ---------

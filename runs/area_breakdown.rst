@@ -385,3 +385,111 @@ holds, not the size of a changed design. Whether the accumulator loops still
 close without the kept prefix nets was not checked. The flat unit figures
 charge cells by their fan-out and are lower bounds. Timing was not looked at
 in this run.
+
+Release 1.1
+-----------
+
+Run ``hier-1.1`` repeated the hierarchical synthesis on the RTL of commit
+4ea4a0b, in which both trackers and the deriver share one arithmetic engine,
+the trackers write their three-entry arrays entry by entry and the prefix
+adders tie low the nodes that the sum never reads. The settings and the
+script were the same, with the flat columns taken from the netlist of the
+placed trial ``place-1.1b`` (the same RTL). Wall time was 98 s.
+
+=========================  ======================  ======  ======  =====  ==========  ============  ========  ===========  ===========
+Instance                   Module                  Plan    Cells   Flops  Area (um2)  Cells / plan  Unloaded  Cells, flat  Flops, flat
+=========================  ======================  ======  ======  =====  ==========  ============  ========  ===========  ===========
+``u_engine``               ``arithmetic_engine``           14,199  1,202     1,824.6                   1,437       15,014        1,168
+``u_equalizer``            ``deconv_equalizer``    12,000  14,083  1,368     1,956.7           1.2         0       12,168        1,236
+``layer[0].u_correlator``  ``cluster_correlator``   2,300  10,187  1,048     1,183.4           4.4     2,244        7,127        1,033
+``layer[1].u_correlator``  ``cluster_correlator``   2,300  10,187  1,048     1,183.4           4.4     2,244        7,099        1,035
+``layer[0].u_tracker``     ``kalman_tracker``       4,500   6,825  1,015       824.5           1.5         0        4,510          990
+``layer[1].u_tracker``     ``kalman_tracker``       4,500   6,819  1,015       821.9           1.5         0        4,495          962
+``u_registers``            ``csr_registers``        2,500   4,686    952       600.3           1.9         0        4,050          952
+``u_deriver``              ``tap_deriver``          3,000   3,894    558       457.2           1.3         0        1,808          537
+``u_ingress``              ``tone_ingress``           600   1,393    382       200.3           2.3         0        1,169          382
+``u_egress``               ``tone_egress``            400   1,309    239       161.8           3.3         0        1,140          239
+``u_tap_store``            ``tap_store``              600   1,108    239       830.1           1.8         0          842          239
+``layer[0].u_writer``      ``symbol_writer``        1,300   1,001    315       149.2           0.8         0          680          312
+``layer[1].u_writer``      ``symbol_writer``        1,300   1,001    315       149.2           0.8         0          682          313
+``u_bridge``               ``csr_bridge``             300     210     81        31.8           0.7         0          129           80
+``u_core_reset_sync``      ``reset_sync``                       5      2         0.8                       0            3            2
+``u_register_reset_sync``  ``reset_sync``                       5      2         0.8                       0            3            2
+``u_layer0_buffer0``       ``sram_256x256``                     3      0     2,752.3                       0           23            0
+``u_layer0_buffer1``       ``sram_256x256``                     3      0     2,752.3                       0           23            0
+``u_layer0_buffer2``       ``sram_256x256``                     3      0     2,752.3                       0           23            0
+``u_layer1_buffer0``       ``sram_256x256``                     3      0     2,752.3                       0           23            0
+``u_layer1_buffer1``       ``sram_256x256``                     3      0     2,752.3                       0           23            0
+``u_layer1_buffer2``       ``sram_256x256``                     3      0     2,752.3                       0           23            0
+``u_register_clock_mux``   ``clock_mux``                        2      0         0.2                       0            0            0
+top level                  ``ussela_pnt``                     123      0        11.5                       0          363           23
+shared between units                                                                                                2,241            0
+unloaded                                                                                                            6,572            0
+Total                                              35,600  77,055  9,781    26,901.5           2.2     5,925       70,233        9,505
+=========================  ======================  ======  ======  =====  ==========  ============  ========  ===========  ===========
+
+The engine with both trackers and the deriver now holds 31,737 cells in the
+hierarchical count, against 55,117 in release 1.0, and 25,827 in the flat
+netlist, against 43,311. The other units are unchanged. The unloaded cells of
+the flat netlist (6,572, of which 4,800 are synthesis buffers) are removed at
+the floorplan, the buffers by the buffer removal and the remaining 1,772 kept
+prefix nodes by the floorplan stage's own pass, so the placed trial holds
+66,948 cells against 86,701 in release 1.0.
+
+``layer[0].u_tracker``, ``u_deriver`` (``kalman_tracker``)
+
+====================================  =========================  =====  =====  ================  =====  =====
+Part                                  Cells, layer[0].u_tracker  Flops  Area   Cells, u_deriver  Flops  Area
+====================================  =========================  =====  =====  ================  =====  =====
+logic into port ``engine_operation``                      1,812      0  174.8             1,717      0  160.1
+``state_*``                                                 643    144   93.2                 0      0    0.0
+``noise``                                                   622    144   85.1                 0      0    0.0
+logic shared between parts                                  575      0   37.5               194      0   14.0
+``store_data``                                              535     64   66.5                 0      0    0.0
+``filtered_*``                                              469    144   70.0                 0      0    0.0
+``variance``                                                400     72   51.3                 0      0    0.0
+``smoother_gain``                                           279     51   34.6                 0      0    0.0
+``gain``                                                    255     51   33.7               209     64   31.2
+``lag``                                                     246     76   36.9                 0      0    0.0
+``predicted``                                               235     72   35.0                 0      0    0.0
+``taps_tag``                                                114     36   17.8                 0      0    0.0
+``tag``                                                     111     36   17.0                 0      0    0.0
+``count_mantissa``                                          106     34   16.7                 0      0    0.0
+``datapath_gate`` (``clock_gate``)                            1      0    0.3                 1      0    0.3
+logic into port ``queue_taps``                                0      0    0.0                72      0    3.1
+``queue_tag``                                                 0      0    0.0               114     36   17.2
+``side``                                                      0      0    0.0               215     64   32.2
+``amplitude``                                                 0      0    0.0               135     32   18.7
+``center``                                                    0      0    0.0               159     48   23.9
+``ratio``                                                     0      0    0.0               831    256  124.3
+``reciprocal_mantissa``                                       0      0    0.0               106     34   16.2
+other parts under 60 cells                                  422     91   54.2               141     24   16.2
+Total                                                     6,825  1,015  824.5             3,894    558  457.2
+====================================  =========================  =====  =====  ================  =====  =====
+
+``u_engine`` (``arithmetic_engine``)
+
+========================================  ======  =====  ==========
+Part                                      Cells   Flops  Area (um2)
+========================================  ======  =====  ==========
+``product_unit`` (``serial_multiplier``)   5,849    351       794.0
+``divider`` (``reciprocal``)               4,997    601       664.0
+``shifter`` (``rounding_shifter``)           795     41        81.8
+``operation``                                692    149       102.4
+``difference_adder`` (``prefix_adder``)      653      0        63.6
+``divisor_adder`` (``prefix_adder``)         494      0        47.5
+``result``                                   421     38        50.8
+logic shared between parts                   164      0         7.9
+``datapath_gate`` (``clock_gate``)             1      0         0.3
+other parts under 60 cells                   133     22        12.4
+Total                                     14,199  1,202     1,824.6
+========================================  ======  =====  ==========
+
+The engine's multiplier takes 24-bit multipliers, for the deriver's
+products, where the trackers' own took 18 bits, and its operation register
+carries the widest operand of each field. Its reciprocal is unchanged, with
+the 601 flops of its pipeline. What remains beyond the plan's estimates is
+mostly in the correlators (4.4 times), whose twelve saturating adders and
+one-register accumulators the requirements fix, and in the engine, which the
+plan did not foresee as a unit.
+

@@ -18,7 +18,10 @@ eco-i        bdf8efa   detailed   +30.9     0.0       +10.0 FF  0         0 (1)
 tree-j       (none)    global     +9.2      0.0       +14.9 FF  0                   
 tree-k       (none)    global     +7.5      0.0       +15.0 FF  0                   
 release-a    7208519   tree       (2)                                              
-release-b    afd14f7   detailed   +53.5     0.0       +10.0 FF  0         0 (1)   
+release-b    afd14f7   detailed   +53.5     0.0       +10.0 FF  0         0 (1)  29,768
+place-1.1a   dd73ce0   placement  +95.7     0.0       +20.0                        26,666
+route-1.1a   dd73ce0   global     +15.9     0.0       +14.8 FF  0                  
+place-1.1b   40e2fe1   placement  +100.8    0.0       +19.5                        26,354
 ===========  ========  =========  ========  ========  =========  ========  =====  ===========
 
 (1) Router markers. Sign-off's own DRC of the GDS is given in the record.
@@ -38,6 +41,10 @@ signoff-a    38b70ac   route-h        +28.0       -49.7       FAIL: structure, r
 signoff-b    bdf8efa   eco-i          +27.1       +10.0       OPEN: mutants (pending)
 signoff-c    56af34e   eco-i          +27.1       +10.0       OPEN: mutants (pending), record
                                                               compared and passed
+signoff-d    d0e44e8   release-b      +53.5       +10.0       FAIL: faults, since the scan shift
+                                                              script had no model for two clock
+                                                              gate sizes; 28 other checks passed
+release-1.0  0808468   release-b      +53.5       +10.0       PASS, 31 passed (release run)
 ===========  ========  =============  ==========  ==========  =======================================
 
 Records:
@@ -54,3 +61,5 @@ Records:
 - Hand-off views at three corners and their read-back (``handoff-a``)
 - Release 1.0: the block rebuilt from an empty folder (``release-a``,
   ``release-b``, ``signoff-d``, ``release-1.0``)
+- Area by unit of release 1.0 (``hier-1.0``)
+- Clock window of the SRAMs and the skew basis (``window-a``, ``skew-a``)
