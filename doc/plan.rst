@@ -524,13 +524,19 @@ of any pair.
 =============================================  ==========
 Stage                                          ps
 =============================================  ==========
-Pin to the sinks' centroid, about 230 um of    90
+Pin to the sinks' centroid, about 210 um of    80
 feed in three buffered stages on M5 to M7
 Tree builder levels, three or four buffers     120
 Leaf clock gate with its fanout                65
 Leaf wires and pins                            25
-Total, against 350                             300
+Total, against 350                             290
 =============================================  ==========
+
+The release 1.1 die is about 3% narrower and shorter than release 1.0's
+(213.0 x 243.8 um), so the feed from the southwest corner to the sinks'
+centroid shrinks from about 230 um to about 210 um, and the other stages keep
+their budgets. The tree of the trial ``route-1.1a`` came to 208.6 ps of
+insertion and 43.5 ps of skew on the tree stage's estimates.
 
 After the tree builder, each tree buffer that drives more than eight
 buffers is split into copies on the same input net, each taking up to eight

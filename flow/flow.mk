@@ -209,6 +209,9 @@ handoff_corner = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast
 HANDOFF_VIEWS := $(HANDOFF_DIR)/ussela_pnt.gds $(HANDOFF_DIR)/ussela_pnt.lef $(HANDOFF_DIR)/ussela_pnt.v \
 	$(HANDOFF_PROCESSES:%=$(HANDOFF_DIR)/ussela_pnt_%.spef) \
 	$(HANDOFF_PROCESSES:%=$(HANDOFF_DIR)/ussela_pnt_%.lib) \
+	$(HANDOFF_PROCESSES:%=$(HANDOFF_DIR)/ussela_pnt_late_%.lib) \
+	$(HANDOFF_PROCESSES:%=$(HANDOFF_DIR)/ussela_pnt_early_%.lib) \
+	$(HANDOFF_PROCESSES:%=$(HANDOFF_DIR)/reports/ussela_pnt_func_%_slews.txt) \
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_PROCESSES:%=$(HANDOFF_DIR)/ussela_pnt_$(mode)_%.sdc)) \
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_PROCESSES:%=$(HANDOFF_DIR)/reports/ussela_pnt_$(mode)_%.rpt))
 
@@ -235,13 +238,19 @@ $(HANDOFF_DIR)/ussela_pnt_%.spef: $(FLOW_STAMPS)/views.sum
 $(HANDOFF_DIR)/ussela_pnt_%.lib: $(HANDOFF_DIR)/ussela_pnt_%.spef
 	$(call run_view,FLOW_VIEW=liberty FLOW_CORNER=$(call handoff_corner,$*))
 
+# The late and early views come from one session, which takes the input
+# slews that the functional timing report writes beside it.
+$(HANDOFF_DIR)/ussela_pnt_late_%.lib $(HANDOFF_DIR)/ussela_pnt_early_%.lib: $(HANDOFF_DIR)/ussela_pnt_%.spef \
+	$(HANDOFF_DIR)/reports/ussela_pnt_func_%_slews.txt
+	$(call run_view,FLOW_VIEW=derated FLOW_CORNER=$(call handoff_corner,$*))
+
 $(HANDOFF_DIR)/ussela_pnt_func_%.sdc: $(HANDOFF_DIR)/ussela_pnt_%.spef
 	$(call run_view,FLOW_VIEW=sdc FLOW_MODE=func FLOW_CORNER=$(call handoff_corner,$*))
 
 $(HANDOFF_DIR)/ussela_pnt_shift_%.sdc: $(HANDOFF_DIR)/ussela_pnt_%.spef
 	$(call run_view,FLOW_VIEW=sdc FLOW_MODE=shift FLOW_CORNER=$(call handoff_corner,$*))
 
-$(HANDOFF_DIR)/reports/ussela_pnt_func_%.rpt: $(HANDOFF_DIR)/ussela_pnt_%.spef
+$(HANDOFF_DIR)/reports/ussela_pnt_func_%.rpt $(HANDOFF_DIR)/reports/ussela_pnt_func_%_slews.txt: $(HANDOFF_DIR)/ussela_pnt_%.spef
 	$(call run_view,FLOW_VIEW=timing FLOW_MODE=func FLOW_CORNER=$(call handoff_corner,$*))
 
 $(HANDOFF_DIR)/reports/ussela_pnt_shift_%.rpt: $(HANDOFF_DIR)/ussela_pnt_%.spef
@@ -251,7 +260,8 @@ $(HANDOFF_DIR)/reports/ussela_pnt_shift_%.rpt: $(HANDOFF_DIR)/ussela_pnt_%.spef
 # The block's LEF and Liberty stand in handoff/ for integration. Each built
 # view begins with its own header, so the copies equal the built files, as
 # sign-off's rebuilt check compares them.
-HANDOFF_COMMITTED := ussela_pnt.lef $(HANDOFF_PROCESSES:%=ussela_pnt_%.lib)
+HANDOFF_COMMITTED := ussela_pnt.lef $(HANDOFF_PROCESSES:%=ussela_pnt_%.lib) \
+	$(HANDOFF_PROCESSES:%=ussela_pnt_late_%.lib) $(HANDOFF_PROCESSES:%=ussela_pnt_early_%.lib)
 HANDOFF_COMMIT_DIR ?= handoff
 handoff_commit: $(HANDOFF_COMMITTED:%=$(HANDOFF_DIR)/%)
 	@mkdir -p $(HANDOFF_COMMIT_DIR)
@@ -262,20 +272,30 @@ handoff_commit: $(HANDOFF_COMMITTED:%=$(HANDOFF_DIR)/%)
 	@ls -l $(HANDOFF_COMMITTED:%=$(HANDOFF_COMMIT_DIR)/%)
 
 # Read-back of the views by an integrator: two instances side by side, the
-# LEF with the kit's technology LEF, and the Liberty with the functional
-# mode's budgets at each corner, one corner a session.
+# LEF with the kit's technology LEF, and the nominal Liberty and the late
+# and early pair with the functional mode's budgets at each corner, one
+# corner a session. The pair is then timed in one instance and held to the
+# block's own port slack.
 READBACK_DIR ?= build/readback
 READBACK_VIEWS := $(HANDOFF_DIR)/ussela_pnt.lef $(HANDOFF_PROCESSES:%=$(HANDOFF_DIR)/ussela_pnt_%.lib) \
-	$(HANDOFF_PROCESSES:%=$(HANDOFF_DIR)/ussela_pnt_func_%.sdc)
-readback: $(READBACK_VIEWS) tests/integration/two_instances.v tests/integration/readback.tcl
+	$(HANDOFF_PROCESSES:%=$(HANDOFF_DIR)/ussela_pnt_late_%.lib) $(HANDOFF_PROCESSES:%=$(HANDOFF_DIR)/ussela_pnt_early_%.lib) \
+	$(HANDOFF_PROCESSES:%=$(HANDOFF_DIR)/ussela_pnt_func_%.sdc) $(HANDOFF_PROCESSES:%=$(HANDOFF_DIR)/reports/ussela_pnt_func_%.rpt)
+readback: $(READBACK_VIEWS) tests/integration/two_instances.v tests/integration/one_instance.v tests/integration/readback.tcl \
+	scripts/model_compare.tcl
 	@mkdir -p $(READBACK_DIR)
 	@status=0; for process in $(HANDOFF_PROCESSES); do \
-		rm -f $(READBACK_DIR)/readback_$$process.*; \
-		READBACK_PROCESS=$$process READBACK_VIEWS=$(HANDOFF_DIR) READBACK_DIR=$(READBACK_DIR) FLOW_HOME=$(FLOW_HOME) \
-		$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) tests/integration/readback.tcl \
-			> $(READBACK_DIR)/readback_$$process.log 2>&1 || { status=1; echo "read-back at $$process failed"; tail -5 $(READBACK_DIR)/readback_$$process.log; }; \
-		cat $(READBACK_DIR)/readback_$$process.txt 2>/dev/null; \
-	done; exit $$status
+		rm -f $(READBACK_DIR)/readback_*$$process.*; \
+		for run in nominal,2 derated,2 derated,1; do \
+			liberty=$${run%,*}; carriers=$${run#*,}; log=$(READBACK_DIR)/readback_$${liberty}_$${carriers}_$$process.log; \
+			READBACK_LIBERTY=$$liberty READBACK_CARRIERS=$$carriers READBACK_PROCESS=$$process READBACK_VIEWS=$(HANDOFF_DIR) \
+			READBACK_DIR=$(READBACK_DIR) FLOW_HOME=$(FLOW_HOME) \
+			$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) tests/integration/readback.tcl > $$log 2>&1 \
+			|| { status=1; echo "read-back of the $$liberty views, $$carriers carriers, at $$process failed"; tail -5 $$log; }; \
+		done; \
+		cat $(READBACK_DIR)/readback_derated_$$process.txt 2>/dev/null; \
+	done; \
+	tclsh scripts/model_compare.tcl $(HANDOFF_DIR)/reports $(READBACK_DIR) derated || status=1; \
+	exit $$status
 
 # Insertion delay and skew of core_clk in both modes at every corner on the
 # routed block, with the hand-off parasitics

@@ -7,7 +7,7 @@ set flow_corners [list $corner]
 
 # write_timing_model folds the clock port's driving cell into every arc, so
 # the timing model is written from the constraints without the driver.
-set ::timing_model [expr {$view eq "liberty"}]
+set ::timing_model [expr {$view in {liberty derated}}]
 source [file join [file dirname [info script]] setup.tcl]
 
 read_db $flow_dir/6_final.odb
@@ -35,6 +35,192 @@ proc prepend_header {path style lines} {
   puts $file ""
   puts -nonewline $file $text
   close $file
+}
+
+# Delay file with the derates put into its delays
+# Each (min::max) of a path or wire is scaled by its cell group's early and
+# late factor, and with max_from min the max takes the scaled min as well.
+# The timing checks are left out, because read_sdf puts the values of
+# conditional checks onto other arcs (a scan flop's SI hold moved by 1.5 ps),
+# so every check keeps the library's own value.
+proc scale_sdf {source target factors max_from} {
+  set in [open $source]
+  set out [open $target w]
+  set group cell
+  set skip 0
+  while {[gets $in line] >= 0} {
+    if {$skip} {
+      if {$line eq "  )"} {
+        set skip 0
+      }
+      continue
+    }
+    if {[string match "  (TIMINGCHECK*" $line]} {
+      set skip 1
+      continue
+    }
+    if {[regexp {^\s*\(CELLTYPE "([^"]+)"\)} $line -> type]} {
+      set group [expr {[string match fakeram* $type] ? "macro" : "cell"}]
+    } elseif {[regexp {^\s*\((IOPATH|INTERCONNECT) } $line]} {
+      lassign [dict get $factors $group] early late
+      set pieces {}
+      set position 0
+      set spans [regexp -all -inline -indices {\(([-0-9.]+)::([-0-9.]+)\)} $line]
+      if {[llength $spans] == 0} {
+        utl::error FLW 93 "no (min::max) delay in $source: $line"
+      }
+      foreach {whole min max} $spans {
+        set low [string range $line {*}$min]
+        set high [expr {$max_from eq "min" ? $low * $early : [string range $line {*}$max] * $late}]
+        lappend pieces [string range $line $position [expr {[lindex $whole 0] - 1}]]
+        lappend pieces [format "(%.4f::%.4f)" [expr {$low * $early}] $high]
+        set position [expr {[lindex $whole 1] + 1}]
+      }
+      lappend pieces [string range $line $position end]
+      set line [join $pieces ""]
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+}
+
+# A scaled delay file read back, with every delay arc annotated
+proc read_scaled_sdf {source factors max_from} {
+  set scaled $source.scaled
+  scale_sdf $source $scaled $factors $max_from
+  read_sdf $scaled
+  file delete $scaled
+  utl::teeStringBegin
+  report_annotated_delay
+  set report [string trim [utl::teeStringEnd]]
+  if {![regexp {([0-9]+)\s+([0-9]+)\s+([0-9]+)$} $report -> total annotated missing] || $missing != 0} {
+    utl::error FLW 98 "delay arcs left without the derated delays:\n$report"
+  }
+}
+
+# Load part of the clock-to-output arcs derated
+# write_timing_model adds the library's nominal delay for the load beyond
+# the pin's own, so that part is scaled about the value at the pin's own
+# load, found by extending the table's first two points.
+proc derate_output_loads {path factor} {
+  set file [open $path]
+  set lines [split [read $file] "\n"]
+  close $file
+  set own 0.0
+  set clocked 0
+  set table ""
+  set loads {}
+  set scaled 0
+  set result {}
+  foreach line $lines {
+    if {[regexp {^\s*timing\(\) \{$} $line]} {
+      set clocked 0
+    } elseif {[regexp {^\s*capacitance : ([-0-9.]+);$} $line -> capacitance]} {
+      set own $capacitance
+    } elseif {[regexp {^\s*timing_type : (\w+);$} $line -> type]} {
+      set clocked [expr {$type in {rising_edge falling_edge}}]
+    } elseif {[regexp {^\s*(\w+)\(\w+\) \{$} $line -> table]} {
+      set loads {}
+    } elseif {[regexp {^\s*index_1\("([^"]+)"\);$} $line -> axis]} {
+      set loads [split [string map {" " ""} $axis] ","]
+    } elseif {$clocked && $table in {cell_rise cell_fall} && [llength $loads] > 1 \
+      && [regexp {^(\s*)values\("([^"]+)"\);$} $line -> indent text]} {
+      set values [split $text ","]
+      lassign $loads first second
+      lassign $values at_first at_second
+      set base [expr {$at_first + ($own - $first) * ($at_second - $at_first) / ($second - $first)}]
+      set values [lmap value $values {format %.5f [expr {$base + $factor * ($value - $base)}]}]
+      set line "${indent}values(\"[join $values ,]\");"
+      incr scaled
+    }
+    lappend result $line
+  }
+  set file [open $path w]
+  puts -nonewline $file [join $result "\n"]
+  close $file
+  return $scaled
+}
+
+# Timing groups of a model from write_timing_model, keyed by pin, related
+# pin and timing type, and every other line as it stands
+proc liberty_items {path} {
+  set file [open $path]
+  set lines [split [read $file] "\n"]
+  close $file
+  set items {}
+  set pin ""
+  set end ""
+  foreach line $lines {
+    if {$end ne ""} {
+      lappend group $line
+      if {$line eq $end} {
+        set text [join $group "\n"]
+        set related ""
+        regexp {related_pin : "([^"]+)"} $text -> related
+        if {![regexp {timing_type : (\w+);} $text -> type]} {
+          utl::error FLW 94 "timing group of $pin without a type in $path"
+        }
+        lappend items [list group [list $pin $related $type] $text]
+        set end ""
+      }
+      continue
+    }
+    regexp {^\s*pin\("([^"]+)"\) \{$} $line -> pin
+    if {[regexp {^(\s*)timing\(\) \{$} $line -> indent]} {
+      set group [list $line]
+      set end "$indent\}"
+      continue
+    }
+    lappend items [list line $line]
+  }
+  if {$end ne ""} {
+    utl::error FLW 95 "unterminated timing group of $pin in $path"
+  }
+  return $items
+}
+
+# The base model with its timing groups of the given types, on pins that
+# match one of the patterns, taken from the donor model
+proc replace_arcs {base donor types patterns target} {
+  set donated {}
+  foreach item [liberty_items $donor] {
+    if {[lindex $item 0] eq "group"} {
+      dict set donated [lindex $item 1] [lindex $item 2]
+    }
+  }
+  set lines {}
+  set replaced 0
+  set keys {}
+  foreach item [liberty_items $base] {
+    if {[lindex $item 0] eq "line"} {
+      lappend lines [lindex $item 1]
+      continue
+    }
+    lassign $item kind key text
+    lappend keys $key
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern [lindex $key 0]]} {
+        set matched 1
+      }
+    }
+    if {$matched && [lindex $key 2] in $types} {
+      if {![dict exists $donated $key]} {
+        utl::error FLW 96 "$donor has no arc $key"
+      }
+      set text [dict get $donated $key]
+      incr replaced
+    }
+    lappend lines $text
+  }
+  if {[lsort $keys] ne [lsort [dict keys $donated]]} {
+    utl::error FLW 97 "$base and $donor hold different arcs"
+  }
+  set file [open $target w]
+  puts -nonewline $file [join $lines "\n"]
+  close $file
+  return $replaced
 }
 
 switch $view {
@@ -79,6 +265,102 @@ switch $view {
       "zero source latency. The clock tree's latency is in the arcs. write_timing_model" \
       "leaves out the timing derates, so the arcs are nominal and an integrator applies" \
       "the on-chip variation. make handoff_commit copies it into handoff/ unchanged."]
+  }
+  derated {
+    set ::clock_tree_built 1
+    read_flow_constraints 0
+    set_flow_parasitics
+    read_spef $handoff/ussela_pnt_$process.spef
+    set_clock_latency -source 0 [all_clocks]
+
+    # write_timing_model lifts the port loads only for its own timing, while
+    # parasitics reduced before it keep them, so they are cleared before the
+    # delay file is written.
+    set_load 0 [all_inputs]
+    set_load 0 [all_outputs]
+
+    # Input slews
+    # Late paths take the slew that the block's own timing gives each input
+    # pin, and early paths an ideal edge, so that no arc is faster late or
+    # slower early than in the block's own timing.
+    set slews $handoff/reports/ussela_pnt_func_${process}_slews.txt
+    set file [open $slews]
+    set listed {}
+    foreach line [split [string trim [read $file]] "\n"] {
+      if {[string match "#*" $line]} continue
+      if {[llength $line] != 3 || ![string is double -strict [lindex $line 1]] || ![string is double -strict [lindex $line 2]]} {
+        utl::error FLW 99 "unreadable line in $slews: $line"
+      }
+      dict set listed [lindex $line 0] [lrange $line 1 2]
+    }
+    close $file
+    foreach port [all_inputs] {
+      set name [get_full_name $port]
+      if {![dict exists $listed $name]} {
+        utl::error FLW 102 "$slews has no slew for $name"
+      }
+      lassign [dict get $listed $name] rise fall
+      set_input_transition -rise -max $rise $port
+      set_input_transition -fall -max $fall $port
+    }
+
+    # Derated delays
+    # write_timing_model sets the timing derates aside, so the derates of
+    # constraints/ussela_pnt_common.sdc are put into the delays of a delay
+    # file, which is read back. Min delays serve early paths and max delays
+    # late ones, as the derates do.
+    set late $handoff/ussela_pnt_late_$process.lib
+    set early $handoff/ussela_pnt_early_$process.lib
+    set sdf $late.sdf
+    set factors {cell {0.95 1.05} macro {0.90 1.10}}
+    write_sdf -digits 4 -no_timestamp -no_version $sdf
+
+    # The delay file repeats each conditional path once without its
+    # condition, which read_sdf finds on no cell whose paths are all
+    # conditional. The count of annotated arcs is checked instead.
+    suppress_message STA 191
+
+    # Late and early delays, for the checks and the latest outputs
+    read_scaled_sdf $sdf $factors max
+    write_timing_model -library_name ussela_pnt_late_$process -cell_name ussela_pnt $late.derated
+
+    # The resets are bounded by a maximum delay that ignores the clock
+    # latency, so their checks are taken with ideal clocks.
+    unset_propagated_clock [all_clocks]
+    write_timing_model -library_name ussela_pnt_late_$process -cell_name ussela_pnt $late.ideal
+    set_propagated_clock [all_clocks]
+
+    # Early delays alone, for the earliest outputs
+    # write_timing_model takes an output's latest arrival, so every max
+    # delay takes the early min.
+    read_scaled_sdf $sdf $factors min
+    write_timing_model -library_name ussela_pnt_early_$process -cell_name ussela_pnt $early.derated
+
+    set checks {setup_rising setup_falling hold_rising hold_falling}
+    set count [replace_arcs $late.derated $late.ideal $checks {core_rst_n reg_rst_n} $late]
+    puts "late view: $count reset checks with ideal clocks"
+    set count [replace_arcs $early.derated $late [concat $checks min_clock_tree_path max_clock_tree_path] * $early]
+    puts "early view: $count checks and clock tree paths of the late view"
+    puts "load part derated in [derate_output_loads $late 1.05] late and [derate_output_loads $early 0.95] early tables"
+    file delete $sdf $late.derated $late.ideal $early.derated
+
+    set notes [list \
+      "The delays carry the block's derates, 5% on cells and wires and 10% on the SRAMs," \
+      "early or late as each check of the block takes them. Late paths take the input" \
+      "slews of the block's own timing (a BUFx4_ASAP7_75t_L and 5 fF at each pin), early" \
+      "paths an ideal edge. The checks of the reset pins count from the clock pins with" \
+      "no tree latency, since the block bounds those pins by a maximum delay that" \
+      "ignores the clock latency. The constraints were read without any driving cell" \
+      "and with zero source latency. make handoff_commit copies it into handoff/ unchanged."]
+    prepend_header $late block [concat [list \
+      "Late timing model of ussela_pnt at $process, functional mode, $origin" \
+      "and ussela_pnt_$process.spef. Read it with read_liberty -max and ussela_pnt_early_$process.lib" \
+      "with -min, and apply no derate to either."] $notes]
+    prepend_header $early block [concat [list \
+      "Early timing model of ussela_pnt at $process, functional mode, $origin" \
+      "and ussela_pnt_$process.spef. Read it with read_liberty -min and ussela_pnt_late_$process.lib" \
+      "with -max, and apply no derate to either. It equals the late view but in the" \
+      "clock-to-output arcs, which give each output's earliest arrival."] $notes]
   }
   sdc {
     set mode $::env(FLOW_MODE)
@@ -184,6 +466,16 @@ switch $view {
     report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $path
     report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $path
     puts $summary
+
+    # Input slews, which the derated timing models take for late paths
+    if {$mode eq "func"} {
+      set file [open $reports/ussela_pnt_func_${process}_slews.txt w]
+      puts $file "# Late input slews of ussela_pnt at $process in ps, rise and fall, $origin"
+      foreach port [all_inputs] {
+        puts $file [format "%s %.4f %.4f" [get_full_name $port] [get_property $port slew_max_rise] [get_property $port slew_max_fall]]
+      }
+      close $file
+    }
   }
   default {
     utl::error FLW 90 "unknown view $view"

@@ -15,3 +15,27 @@ built = "build/handoff/ussela_pnt_TT.lib"
 [[rebuilt]]
 committed = "handoff/ussela_pnt_FF.lib"
 built = "build/handoff/ussela_pnt_FF.lib"
+
+[[rebuilt]]
+committed = "handoff/ussela_pnt_late_SS.lib"
+built = "build/handoff/ussela_pnt_late_SS.lib"
+
+[[rebuilt]]
+committed = "handoff/ussela_pnt_late_TT.lib"
+built = "build/handoff/ussela_pnt_late_TT.lib"
+
+[[rebuilt]]
+committed = "handoff/ussela_pnt_late_FF.lib"
+built = "build/handoff/ussela_pnt_late_FF.lib"
+
+[[rebuilt]]
+committed = "handoff/ussela_pnt_early_SS.lib"
+built = "build/handoff/ussela_pnt_early_SS.lib"
+
+[[rebuilt]]
+committed = "handoff/ussela_pnt_early_TT.lib"
+built = "build/handoff/ussela_pnt_early_TT.lib"
+
+[[rebuilt]]
+committed = "handoff/ussela_pnt_early_FF.lib"
+built = "build/handoff/ussela_pnt_early_FF.lib"
