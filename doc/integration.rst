@@ -251,25 +251,63 @@ Timing model
 ------------
 
 The hand-off views are the GDS, the abstract LEF, the netlist, the Liberty
-model and the SPEF of each corner, and the constraints of both modes. Run
+models and the SPEF of each corner, and the constraints of both modes. Run
 |pins-run| wrote the Liberty views |pins-liberty|, the parasitics
 |pins-spef| and the constraints |pins-sdc|.
 
-- The Liberty model holds one corner a view, written from that corner's
-  extracted parasitics.
-- It models the functional mode only, with ``test_mode`` and ``scan_en`` low.
-  Shift mode is timed from the netlist, the SPEF and the shift constraints.
-- Its arcs include the tree's latency from the clock pins, and it was written
-  without the input driver, which the chip's own timing supplies.
-- OpenSTA writes the model without derates and with one delay per arc, so
-  it reads optimistic against the block's own timing with 5% OCV: on the
-  routed block of run handoff-a, an input's setup up to 45 ps better at SS
-  and an output's hold up to 27 ps better at SS and 16 ps at FF. Timing
-  across the boundary is to be judged flat, from the netlist and the SPEF; the model
-  serves floorplanning and early timing.
-- The SRAM macros have typical Liberty only. Every path through them is timed
-  at every corner with that view and a 10% derate, so the model's arcs that
-  touch them are estimates.
+Each corner has a late and an early Liberty view for timing the chip, and a
+nominal one for floorplanning and budgets. All three model the functional
+mode, with ``test_mode`` and ``scan_en`` low. Shift mode is timed from the
+netlist, the SPEF and the shift constraints.
+
+============================  =====================  ======================================
+View                          Read with              Arcs
+============================  =====================  ======================================
+``ussela_pnt_late_SS.lib``    ``read_liberty -max``  Late, with the block's derates
+``ussela_pnt_early_SS.lib``   ``read_liberty -min``  Early, with the block's derates
+``ussela_pnt_SS.lib``         ``read_liberty``       Nominal, one delay per output arc
+============================  =====================  ======================================
+
+TT and FF have the same three views. The late and early views carry the
+block's own on-chip variation, 5% on cells and wires and 10% on the SRAMs,
+so the chip derates neither (for example with ``set_timing_derate -early 1.0
+-late 1.0 -cell_delay`` on the block's instances). Their arcs include the
+tree's latency from the clock pins, and they were written without the input
+driver, which the chip's own timing supplies. Late paths take the edge that
+a ``BUFx4_ASAP7_75t_L`` with 5 fF gives each input pin (61 ps at
+``core_clk`` and about 25 ps at the data pins at SS), and early paths an
+ideal edge. A pin that the chip drives with a slower edge needs the extra
+delay of the block's first stage as margin. The checks of the reset pins
+leave out the tree's latency, because the block bounds the resets by a
+maximum delay that ignores the clock latency.
+
+Timed in one instance with the block's own budgets, the late and early views
+must read no interface more than 1 ps better than the block's own timing at
+any corner, and the read-back of every release holds them to that. On the
+build of release 1.0 (run ``tmodel-b``) they read at most 0.4 ps better, so
+the chip adds no margin for them. The nominal view carries no derate,
+because OpenSTA's ``write_timing_model`` sets the derates aside, and gives
+each output its latest arrival only. It reads better than the block on every
+interface, and a chip that times the block on it adds these margins (run
+``tmodel-a``, on the build of release 1.0).
+
+======  =======  =======  ==============  =============
+Corner  Setup    Hold     ``core_rst_n``  ``reg_rst_n``
+======  =======  =======  ==============  =============
+SS      29.1 ps  21.3 ps  222.6 ps        91.5 ps
+TT      23.9 ps  14.0 ps  180.7 ps        68.7 ps
+FF      20.4 ps  10.9 ps  159.6 ps        56.5 ps
+======  =======  =======  ==============  =============
+
+The hand-off constraints give the port budgets as fixed times, for a clock
+that reaches the pin as in the block's own timing. Where the chip's clock
+reaches the pin later, the budgets move with it. Two instances whose clock
+pins share one ``BUFx4_ASAP7_75t_L`` read about 12 ps better on input setup
+and output hold at SS for that reason alone.
+
+The SRAM macros have typical Liberty only. Every path through them is timed
+at every corner with that view and a 10% derate, so the model's arcs that
+touch them are estimates.
 
 Register map
 ------------

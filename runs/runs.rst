@@ -22,6 +22,7 @@ release-b    afd14f7   detailed   +53.5     0.0       +10.0 FF  0         0 (1) 
 place-1.1a   dd73ce0   placement  +95.7     0.0       +20.0                        26,666
 route-1.1a   dd73ce0   global     +15.9     0.0       +14.8 FF  0                  
 place-1.1b   40e2fe1   placement  +100.8    0.0       +19.5                        26,354
+route-1.1b   40e2fe1   global     +19.0     0.0       +15.0 FF  0                  (3)
 ===========  ========  =========  ========  ========  =========  ========  =====  ===========
 
 (1) Router markers. Sign-off's own DRC of the GDS is given in the record.
@@ -29,6 +30,10 @@ place-1.1b   40e2fe1   placement  +100.8    0.0       +19.5                     
 (2) Stopped after the tree stage, whose skew on the new placement was
 99.3 ps at SS (run ``tree-n``). The tree trials ``tree-j`` to ``tree-p`` and
 their skew figures are in the record of the clock mux and SRAM taps.
+
+(3) Stopped at the start of detailed routing, to leave the memory to the
+release build ``release-c``, which builds the same stage inputs from an empty
+folder.
 
 Sign-off runs on the routed block, with the slow-corner setup slack and the
 worst hold slack of any mode and corner as sign-off reads them:

@@ -10,8 +10,7 @@ import sys
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 HERE = os.path.dirname(os.path.abspath(__file__))
 
-RTL_FILES = ["ussela_pnt_pkg.sv", "clock_gate.sv", "prefix_adder.sv", "carry_save_tree.sv",
-             "serial_multiplier.sv", "rounding_shifter.sv", "reciprocal.sv", "tap_deriver.sv"]
+RTL_FILES = ["ussela_pnt_pkg.sv", "clock_gate.sv", "tap_deriver.sv"]
 CLOCK_GATE_MODEL = os.path.join(REPOSITORY, "tests", "scan", "ICGx1_ASAP7_75t_L.v")
 
 # Each entry: the line of rtl/tap_deriver.sv to change, its mutated form, and
@@ -21,8 +20,8 @@ MUTANTS = {
     # gate stays open in functional mode
     "datapath_gate_test_pin": (".test_enable (scan_enable),", ".test_enable (!scan_enable),", "pass"),
     # Control: config_taken without its slot-first condition changes an output
-    "config_taken_any_start": ("config_taken <= start && taps_tag[0].slot_first;",
-                               "config_taken <= start;", "fail"),
+    "config_taken_any_start": ("config_taken <= begin_pass && taps_tag[0].slot_first;",
+                               "config_taken <= begin_pass;", "fail"),
 }
 
 

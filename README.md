@@ -105,9 +105,12 @@ numpy.
 | `make place` | Synthesis, floorplan, power grid, scan and placement under `build/flow/` |
 | `make route` | The clock tree, global and detailed routing, the ECO stage, fill and the final database with its extracted timing |
 | `make gds`, `make handoff` | The GDS, and the hand-off views under `build/handoff/`: GDS, LEF, netlist, SPEF and Liberty at SS, TT and FF, SDC of both modes at each corner with resolved port delays, timing reports per mode and corner |
-| `make handoff_commit` | Copies the built LEF and Liberty into `handoff/`, which sign-off holds to the built ones |
-| `make readback` | Reads the hand-off LEF and Liberty into OpenROAD with two instances of the block, timed with the hand-off budgets at each corner |
-| `make signoff` | Builds whatever is out of date, runs `signoff run` and beside it the project's own checks: clock insertion and skew in both modes at SS, TT and FF, SLVT share, floorplan and scan targets, scan shift through every chain, the four-state reset simulation and the read-back. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. |
+| `make handoff_commit` | Copies the built LEF and the nominal, late and early Liberty into `handoff/`, which sign-off holds to the built ones |
+| `make readback` | Reads the hand-off LEF and Liberty into OpenROAD with two instances of the block, timed with the hand-off budgets at each corner, then the late and early views in one instance, held to the block's own port slack |
+| `make signoff` | Builds whatever is out of date, runs `signoff run` and beside it the project's own checks: clock insertion and skew in both modes at SS, TT and FF, the SRAM clock window, the pair skew, SLVT share, floorplan and scan targets, scan shift through every chain, the four-state reset simulation and the read-back with the model comparison. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. |
+| `make engine_unit` | The arithmetic engine alone against vectors from the reference model's arithmetic |
+| `make engine_monitor` | Every bench run with a monitor bound into the block that checks the engine's grant, the order of the passes and the tap queue's latency |
+| `make sram_window`, `make pair_skew` | Each SRAM clock's window from its own paths at SS and FF, and the timer's skew of related register pairs at SS; both also run in `make signoff` |
 | `make mutant_proof` | A stand-in equivalence proof for one surviving mutant; it times out and is not part of sign-off (see the mutant record) |
 | `make power_sources` | Writes the bump feed points for the static drop from the power grid |
 
