@@ -235,3 +235,36 @@ Not done
 - The trace comparisons are simulations, not proofs, and cover only the
   stimuli listed.
 - No case changes ``test_mode`` or ``scan_en`` during traffic.
+
+Release 1.1
+-----------
+
+The shared arithmetic engine changed the RTL, so the command drew its mutants
+again. In run ``rtl-1.1b`` (commit 40e2fe1, the RTL of release 1.1) the
+bench caught 26 of 30 and 20 of 20 in control logic. The four survivors are
+these, with the cause as we read it from the RTL and the cases (no trace was
+compared for them).
+
+=======  ===============================================  =====================================================
+Mutant   Change                                           Why the bench misses it
+=======  ===============================================  =====================================================
+0        ``limit[0]`` of a correlator's cluster adder     The cluster level never saturates with legal lengths
+         stuck at 1                                       (specification, section Accumulation)
+3        ``read_on`` inverted in one buffer's read enable  The enable only wakes an idle buffer, whose read data
+                                                          no output uses
+22       The rounding shifter's range check stuck at 1    No bench case drives a product beyond 38 bits. The
+                                                          engine unit test has such vectors, and a copy of the
+                                                          engine without the check failed it, but that test is
+                                                          not one of the bench's runs
+27       Bit 3 of the engine's result stuck at 0 into     The smoothing gain's low bits move a smoothed tap by
+         the smoothing gain                               less than the rounding of the 12-bit and 8-bit taps
+                                                          in the bench's cases
+=======  ===============================================  =====================================================
+
+Mutant 11 of release 1.0 is not a survivor of the new draw. ``make
+mutant_proof`` was kept and now also connects the deriver's engine ports in
+its miter, which leaves them as free inputs. With the gate's test pin
+inverted it found a difference at once, because a free input can grant the
+engine and return a result while the deriver is idle, which the engine
+never does. The proof therefore fails, as listed, and would need the
+engine's protocol as assumptions to say anything about the block.

@@ -24,7 +24,8 @@ for tool in verilator make timeout "$python"; do
 done
 
 case "$work/" in
-  "$root"/*) fail "the build folder $work lies inside the repository" ;;
+  "$root"/build/*) ;;
+  "$root"/*) fail "the build folder $work lies inside the repository outside build/" ;;
 esac
 
 rtl_files=(
