@@ -333,3 +333,10 @@ sign-off report, section Open items. Besides that:
 - DRC ran on |fig-drc-windows| of the die's windows, and the SRAMs are black
   boxes in DRC and LVS.
 - The static drop was computed with ideal supplies at the feed points.
+- The scan inputs keep only 10.3 ps of hold at FF against the block's own
+  clock in the release 1.1 candidate (run ``release-c``). A chip clock that
+  reaches ``core_clk`` later than the budgets assume takes that margin first:
+  two abutted instances whose clock pins share one ``BUFx4_ASAP7_75t_L``
+  read -1.1 ps of hold at ``scan_in`` at FF with the late and early views.
+  The chip must bring ``core_clk`` to the pin within the budgets, or add
+  delay on the scan inputs.

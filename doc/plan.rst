@@ -60,16 +60,16 @@ taps are derived.
 Timing budget of one symbol
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=====================================================  ==================
-Step                                                   Cycles, at most
-=====================================================  ==================
-Last tone through ingress and correlator, totals final 12
-Tracker update and smoothing, TRP 0 then TRP 1         2 x 250
-Tap deriver, both TRPs, once per tap set               150
-Queue to first read of the buffer                      4
-Drain at L = 2 (one lane per layer)                    1,584 + 12
-Drain at L = 1 (one lane for both layers)              3,168 + 12
-=====================================================  ==================
+=======================================================  ==================
+Step                                                     Cycles, at most
+=======================================================  ==================
+Last tone through ingress and correlator, totals final   12
+Tracker update and smoothing, TRP 0 then TRP 1           2 x 250
+Tap deriver, both TRPs, once per tap set                 150
+Queue to first read of the buffer                        4
+Drain at L = 2 (one lane per layer)                      1,584 + 12
+Drain at L = 1 (one lane for both layers), as built      3,176
+=======================================================  ==================
 
 A tracker pass takes 233 cycles and a deriver pass 134, and each handover of
 the engine costs three cycles, so the taps of symbol n are in the queue about
@@ -442,7 +442,8 @@ cells for each tracker and 12,300 for the deriver in the flat netlist, against
 4,500 and 3,000 planned (run record Area by unit of release 1.0). Release 1.1
 shares one arithmetic engine among the three, and the units now take the
 figures below (run ``hier-1.1`` for the hierarchical count, ``place-1.1b``
-for the flat netlist). The placed trial of release 1.1 holds 66,948 cells.
+for the flat netlist). The routed release build of release 1.1
+(``release-c``) holds 66,404 placed cells.
 
 ====================  ========  ==================  ===================
 Unit                  Planned   Release 1.0, flat   Release 1.1, flat
@@ -465,13 +466,14 @@ Floorplan
 ---------
 
 The macros take 6 x 33.25 x 84.0 + 16.72 x 42.0 = 17,460 um2. In the
-release 1.1 floorplan, after synthesis buffers were removed, the standard
-cells took 7,994 um2, so 54% starting utilization gives a core of
-(7,994 + 17,460) / 0.54 = 47,137 um2. The flow made it 202.8 x 232.2 um
-(47,083 um2 after rounding to rows and tracks, 1.145:1), portrait so that
-the middle band is tall enough for the lane. With the 1.08 um margin the die
-is 205.0 x 234.6 um, 48,082 um2, against 51,944 um2 in release 1.0, whose
-netlist took 9,419 um2 of cells on a 208.4 x 238.7 um core.
+release 1.1 floorplan (run ``release-c``), after synthesis buffers and
+unloaded cells were removed, the standard cells took 7,715 um2, so 54%
+starting utilization gives a core of (7,715 + 17,460) / 0.54 = 46,620 um2.
+The flow made it 201.7 x 231.1 um (46,615 um2 after rounding to rows and
+tracks, 1.146:1), portrait so that the middle band is tall enough for the
+lane. With the 1.08 um margin the die is 203.9 x 233.3 um, 47,560 um2,
+against 51,944 um2 in release 1.0, whose netlist took 9,419 um2 of cells on
+a 208.4 x 238.7 um core.
 
 ==========================  ==============================================================
 Region                      Contents and size
@@ -481,10 +483,10 @@ wide                        front of the pins on its west edge. Layer 0 in MX fl
                             the north edge, layer 1 in R0 flush with the south edge, so the
                             clock and address pins of both rows face the middle band
 Middle band of the east,    Writers, buffer selects, tap queue, the lane and the egress,
-232.2 - 2 x 84 = 64.2 um    with the output pins at mid-height on the east edge
+231.1 - 2 x 84 = 63.1 um    with the output pins at mid-height on the east edge
 tall
-West, 202.8 - 135.75 =      Input pins at mid-height, ingress and correlators by them, the
-67.0 um wide                trackers, the engine, the deriver and the registers toward the
+West, 201.7 - 135.75 =      Input pins at mid-height, ingress and correlators by them, the
+65.9 um wide                trackers, the engine, the deriver and the registers toward the
                             centre, and the tap store flush with the south edge at the
                             region's east end, beside the register pins
 ==========================  ==============================================================
@@ -535,8 +537,8 @@ Total, against 350                             290
 The release 1.1 die is about 3% narrower and shorter than release 1.0's
 (213.0 x 243.8 um), so the feed from the southwest corner to the sinks'
 centroid shrinks from about 230 um to about 210 um, and the other stages keep
-their budgets. The tree of the trial ``route-1.1a`` came to 208.6 ps of
-insertion and 43.5 ps of skew on the tree stage's estimates.
+their budgets. The routed tree of ``release-c`` came to 271.1 ps of
+insertion and 57.9 ps of skew at SS, in both modes.
 
 After the tree builder, each tree buffer that drives more than eight
 buffers is split into copies on the same input net, each taking up to eight
@@ -659,11 +661,12 @@ RTL freeze
 Release 1.0 froze the RTL at commit 6901bac, the last change to ``rtl/``
 before its first routed run, and its routed runs called for no RTL change.
 Release 1.0 was signed off with 86,701 placed cells, 1.8 times the planned
-49,000. The run record Area by unit of release 1.0 traced the excess to the trackers and the
-deriver, which each carried their own multiplier, reciprocal and rounding
-shifter for work that takes a few hundred cycles per symbol. Release 1.1
-therefore shares one arithmetic engine among the three (section Normal
-operation), with every format and the model unchanged. The RTL of release 1.1
-is frozen again once its first routed run is made, and from then on an RTL
-change needs a reason from a report, a review finding or a failing test, and
-its commit message gives that reason.
+49,000. The run record Area by unit of release 1.0 traced the excess to the
+trackers and the deriver, which each carried their own multiplier, reciprocal
+and rounding shifter for work that takes a few hundred cycles per symbol.
+Release 1.1 therefore shares one arithmetic engine among the three (section
+Normal operation), with every format and the model unchanged. The RTL of
+release 1.1 is frozen at commit 40e2fe1, the last change to ``rtl/`` before
+its release build ``release-c``. From then on an RTL change needs a reason
+from a report, a review finding or a failing test, and its commit message
+gives that reason.

@@ -250,7 +250,7 @@ Mutant   Change                                           Why the bench misses i
 =======  ===============================================  =====================================================
 0        ``limit[0]`` of a correlator's cluster adder     The cluster level never saturates with legal lengths
          stuck at 1                                       (specification, section Accumulation)
-3        ``read_on`` inverted in one buffer's read enable  The enable only wakes an idle buffer, whose read data
+3        ``read_on`` inverted in a buffer's read enable   The enable only wakes an idle buffer, whose read data
                                                           no output uses
 22       The rounding shifter's range check stuck at 1    No bench case drives a product beyond 38 bits. The
                                                           engine unit test has such vectors, and a copy of the

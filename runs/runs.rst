@@ -5,25 +5,26 @@ Each row is one flow run. Timing is at the slow corner with the flow's own
 constraints, ideal clocks before the tree. A record of each run that decided
 something follows the table.
 
-===========  ========  =========  ========  ========  =========  ========  =====  ===========
-Run          Commit    Stage      WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC    Area (um2)
-===========  ========  =========  ========  ========  =========  ========  =====  ===========
-trial-a      (none)    placement  -205.3    -173.4                                 
-trial-b      81200ed   placement  -194.8    -24.6     +19.6                         28,510
-place-c      c8d3b49   placement  +73.8     0.0       +19.2                         28,955
-place-f      6901bac   placement  +78.0     0.0       +19.2                         28,891
-route-g      dc049bd   global     +17.9     0.0       +5.2 FF   0                   29,439
-route-h      45b73e2   detailed   +31.7     0.0       +2.6 FF   0         0 (1)   29,755
-eco-i        bdf8efa   detailed   +30.9     0.0       +10.0 FF  0         0 (1)   
-tree-j       (none)    global     +9.2      0.0       +14.9 FF  0                   
-tree-k       (none)    global     +7.5      0.0       +15.0 FF  0                   
-release-a    7208519   tree       (2)                                              
-release-b    afd14f7   detailed   +53.5     0.0       +10.0 FF  0         0 (1)  29,768
-place-1.1a   dd73ce0   placement  +95.7     0.0       +20.0                        26,666
-route-1.1a   dd73ce0   global     +15.9     0.0       +14.8 FF  0                  
-place-1.1b   40e2fe1   placement  +100.8    0.0       +19.5                        26,354
-route-1.1b   40e2fe1   global     +19.0     0.0       +15.0 FF  0                  (3)
-===========  ========  =========  ========  ========  =========  ========  =====  ===========
+==========  =======  =========  ========  ========  =========  ========  =====  ==========
+Run         Commit   Stage      WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC    Area (um2)
+==========  =======  =========  ========  ========  =========  ========  =====  ==========
+trial-a     (none)   placement  -205.3    -173.4
+trial-b     81200ed  placement  -194.8    -24.6     +19.6                       28,510
+place-c     c8d3b49  placement  +73.8     0.0       +19.2                       28,955
+place-f     6901bac  placement  +78.0     0.0       +19.2                       28,891
+route-g     dc049bd  global     +17.9     0.0       +5.2 FF    0                29,439
+route-h     45b73e2  detailed   +31.7     0.0       +2.6 FF    0         0 (1)  29,755
+eco-i       bdf8efa  detailed   +30.9     0.0       +10.0 FF   0         0 (1)
+tree-j      (none)   global     +9.2      0.0       +14.9 FF   0
+tree-k      (none)   global     +7.5      0.0       +15.0 FF   0
+release-a   7208519  tree       (2)
+release-b   afd14f7  detailed   +53.5     0.0       +10.0 FF   0         0 (1)  29,768
+place-1.1a  dd73ce0  placement  +95.7     0.0       +20.0                       26,666
+route-1.1a  dd73ce0  global     +15.9     0.0       +14.8 FF   0
+place-1.1b  40e2fe1  placement  +100.8    0.0       +19.5                       26,354
+route-1.1b  40e2fe1  global     +19.0     0.0       +15.0 FF   0                (3)
+release-c   c61aae4  detailed   +52.8     0.0       +9.4 FF    0         0 (1)  27,113
+==========  =======  =========  ========  ========  =========  ========  =====  ==========
 
 (1) Router markers. Sign-off's own DRC of the GDS is given in the record.
 
@@ -50,6 +51,9 @@ signoff-d    d0e44e8   release-b      +53.5       +10.0       FAIL: faults, sinc
                                                               script had no model for two clock
                                                               gate sizes; 28 other checks passed
 release-1.0  0808468   release-b      +53.5       +10.0       PASS, 31 passed (release run)
+signoff-e    6208c03   release-c      +52.8       +9.4        PASS, 30 passed, record written; own
+                                                              read-back failed (release 1.1 record)
+release-1.1  f788f43   release-c      +52.8       +9.4        PASS, 31 passed (release run)
 ===========  ========  =============  ==========  ==========  =======================================
 
 Records:
@@ -68,3 +72,8 @@ Records:
   ``release-b``, ``signoff-d``, ``release-1.0``)
 - Area by unit of release 1.0 (``hier-1.0``)
 - Clock window of the SRAMs and the skew basis (``window-a``, ``skew-a``)
+- Timing model against the flat block (``tmodel-a`` to ``tmodel-d``)
+- Release 1.1 candidate, the shared engine built from an empty folder
+  (``release-c``, ``signoff-e``, ``release-1.1``); the RTL runs ``rtl-1.1a``
+  and ``rtl-1.1b`` and the trials ``place-1.1a`` to ``route-1.1b`` are in
+  the records Area by unit and Mutant survivors and in this table

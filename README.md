@@ -8,84 +8,77 @@ every tone of the delayed symbol. It is hardened as one flat ASAP7 block,
 `ussela_pnt`, at 1.0 GHz, with six 256x256 symbol buffers and one 256x64 tap
 store.
 
-![Routed block of release 1.0, run release-b](runs/pictures/release.png)
+![Routed block of the release 1.1 candidate, run release-c](runs/pictures/release_1_1.png)
 
-The table gives each target of the specification with the figure of the
-release build (run `release-b`: built from an empty folder at commit
-afd14f7, signed off at commit 0808468) and the check that measured it. The
-runs are listed in the project's table of runs, and the sign-off report
-gives every figure per mode and corner.
+Release 1.0 is the signed-off release. Release 1.1 shares one arithmetic
+engine among both trackers and the tap deriver and cuts the placed cells from
+86,701 to 66,404. Its candidate build `release-c` reads SIGNOFF PASS, but one
+of the project's own checks fails on it, so it is not yet released (section
+Status). The table gives each target of the specification with the figures
+of both builds and the check that measured them. The runs are listed in the
+project's table of runs, and the run records of both releases give every
+figure per mode and corner.
 
-| Target | Limit | Measured in release-b | Check |
-|---|---|---|---|
-| core_clk setup at SS, 5% OCV, 30 ps uncertainty | >= 0 ps | +53.5 ps functional (+194.1 ps at TT, +268.9 ps at FF) | sign-off, slack |
-| Hold, every mode and corner, 8 ps uncertainty | >= 0 ps | +10.0 ps at FF (+22.0 ps at SS) | sign-off, slack |
-| Accumulator loops, worst slack | >= 0 ps, no exception | +112.2 ps at SS, +371.7 ps at TT, +510.8 ps at FF | final report |
-| core_clk insertion delay, every mode | <= 350 ps | 279.3 ps at SS, 222.6 ps at TT, 194.5 ps at FF | own clock report |
-| core_clk skew over every sink, every mode | <= 80 ps | 60.7 ps at SS, 50.6 ps at TT, 45.8 ps at FF, both modes | own clock report |
-| SRAM clock offset at SS | 20 to 40 ps early | 18.3 to 37.6 ps early: one of seven 1.7 ps short | own clock report |
-| Clock-pin slew at TT | <= 60 ps | 43.0 ps | sign-off, clocks |
-| Static IR drop per rail at SS | <= 3% | 1.09% (6.9 mV), 36 bump feed points | sign-off, ir |
-| Power on the workload at SS | grid sized for 100 mW | 23.3 mW | sign-off, power |
-| DRC, LVS, routing | clean | 0 violations, LVS passes, 0 router markers | sign-off |
-| SLVT share | <= 28% | 0.19% (clock tree buffers) | own SLVT script |
-| Die area | <= 52,200 um2 | 51,944 um2 (213.0 x 243.8 um) | sign-off, goals |
-| Utilization, cells, taps and macros over the core | 54% at the start | 58.4% routed | final report |
-| Ingress stall cycles, workload | 0 | 0 | sign-off, bench |
-| Drain cycles, workload | <= 8,920 | 6,709 | sign-off, bench |
-| Bench runs on the RTL and both netlists | all pass | 12 of 12, gate simulation 24 of 24 | sign-off |
-| Coverage | >= 90% of lines and branches | 100% of lines, 99.3% of branches | sign-off |
-| Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | sign-off |
-| Placed cells | about 49,000 | 86,701 | sign-off |
+| Target | Limit | release-c (1.1 candidate) | release-b (1.0) | Check |
+|---|---|---|---|---|
+| core_clk setup at SS, 5% OCV, 30 ps uncertainty | >= 0 ps | +52.8 ps (+247.4 ps at TT, +311.8 ps at FF) | +53.5 ps (+194.1, +268.9 ps) | sign-off, slack |
+| Hold, every mode and corner, 8 ps uncertainty | >= 0 ps | +9.4 ps at FF (+9.8 ps at SS) | +10.0 ps at FF (+22.0 ps at SS) | sign-off, slack |
+| Accumulator loops, worst slack | >= 0 ps, no exception | +124.5 / +372.0 / +509.2 ps at SS / TT / FF | +112.2 / +371.7 / +510.8 ps | final report |
+| core_clk insertion delay, every mode | <= 350 ps | 271.1 / 214.7 / 186.3 ps | 279.3 / 222.6 / 194.5 ps | own clock report |
+| core_clk skew over every sink, every mode | <= 80 ps | 57.9 / 49.9 / 46.5 ps, both modes | 60.7 / 50.6 / 45.8 ps | own clock report |
+| SRAM clocks against their paths | inside each SRAM's window, SS and FF | 20.3 to 34.7 ps ahead at SS, all inside | 18.3 to 37.6 ps, all inside (run `window-a`) | own SRAM window script |
+| Clock-pin slew | <= 60 ps | 41.4 ps | 43.0 ps | sign-off, clocks |
+| Static IR drop per rail at SS | <= 3% | 1.79% (11.3 mV), 36 bump feed points | 1.09% (6.9 mV) | sign-off, ir |
+| Power on the workload at SS | grid sized for 100 mW | 22.7 mW | 23.3 mW | sign-off, power |
+| DRC, LVS, routing | clean | 0 violations, LVS passes, 0 router markers | the same | sign-off |
+| SLVT share | <= 28% | 0.23% (clock tree buffers) | 0.19% | own SLVT script |
+| Die area | <= 52,200 um2 | 47,560 um2 (203.9 x 233.3 um) | 51,944 um2 | sign-off, goals |
+| Utilization, cells, taps and macros over the core | 54% at the start | 58.2% routed | 58.4% | final report |
+| Ingress stall cycles, workload | 0 | 0 | 0 | sign-off, bench |
+| Drain cycles, workload | <= 8,920 | 6,971 | 6,709 | sign-off, bench |
+| Bench runs on the RTL and both netlists | all pass | 12 of 12, gate simulation 24 of 24 | the same | sign-off |
+| Coverage | >= 90% of lines and branches | 99.9% of lines, 99.2% of branches | 100%, 99.3% | sign-off |
+| Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 20 of 20 | 26 of 30, 19 of 20 | sign-off |
+| Placed cells | about 49,000 | 66,404 | 86,701 | sign-off |
+| Hand-off read-back | no negative slack, late and early views not optimistic | fails: -1.1 ps hold at `scan_in` at FF in the pair of instances | passed (nominal views only) | own read-back |
 
 ## Status
 
-Release 1.0 is the signed-off release (section Release 1.0). The table
-above gives its figures. The head is release 1.1 in progress, which
-recovers area by sharing one arithmetic engine among both trackers and the
-tap deriver, as the specification's sections Normal operation and RTL
-freeze describe. At the head the RTL passes every bench run, coverage
-(99.9% of lines, 99.2% of branches) and mutants (26 of 30, 20 of 20
-control) in run `rtl-1.1b`, and the placed trial `place-1.1b` holds 66,948
-cells on a 205.0 x 234.6 um die. The head is not signed off, and its
-layout is not yet routed.
+Release 1.0 is the signed-off release (section Releases). The head is the
+release 1.1 candidate. Its build `release-c` was made from an empty folder
+at commit c61aae4, and its whole sign-off run (`signoff-e`, commit 6208c03)
+reads SIGNOFF PASS ussela_pnt: 30 passed; not applicable: frozen, antenna,
+levels, record. Its release run (`release-1.1`, commit f788f43) reads
+SIGNOFF PASS ussela_pnt: 31 passed; not applicable: frozen, antenna,
+levels. Every project script passes on it but one: the read-back of
+the new late and early Liberty views in the pair of abutted instances finds
+-1.1 ps of hold at `scan_in` at FF, because the pair's shared clock buffer
+delays the clock by about 7 ps and the scan inputs keep only 10.3 ps of
+hold at FF. The run record of the candidate gives the cause and the planned
+fix, a larger hold margin for the scan inputs, which needs another build
+from an empty folder. Until that build passes every check, 1.1 is not
+released.
 
-For release 1.0, the RTL was frozen at commit 6901bac.
+Two margins of the candidate are below those of release 1.0, setup at SS by
+0.7 ps and hold at FF by 0.6 ps, with their causes in the same record.
+Figures that rest on the SRAMs' typical-only Liberty are estimates, and DRC
+runs on a sample of the die's windows, as the sign-off report states.
 
-The block is signed off. The release build `release-b` was built from an
-empty folder and its release sign-off run (`release-1.0`, commit 0808468)
-reads SIGNOFF PASS (31 checks passed; frozen, antenna and levels not
-applicable). The project's own checks pass on
-it: the clock report in both modes at SS, TT and FF, the SLVT share, the
-floorplan and scan targets, the scan shift through all eight chains, the
-four-state reset simulation and the read-back of the hand-off views. One
-figure of the specification is not met: one SRAM clock of seven is 18.3 ps
-ahead of the register mean at SS, 1.7 ps short of the planned 20 to 40 ps.
+## Releases
 
-The placed cell count is 1.8 times the planned 49,000, as the
-specification's section Lane count and size records. Figures that rest on
-the SRAMs' typical-only Liberty are estimates, and DRC runs on a sample of
-the die's windows, as the sign-off report states.
+| Release | Commit | Build | Main figures | State |
+|---|---|---|---|---|
+| 1.0 | 0808468 (views d0e44e8) | `release-b`, from an empty folder at afd14f7 | 86,701 cells, 51,944 um2, setup +53.5 ps, hold +10.0 ps, 23.3 mW | signed off: `release-1.0` reads SIGNOFF PASS, 31 passed, every own script passes |
+| 1.1 candidate | f788f43 (views 6208c03) | `release-c`, from an empty folder at c61aae4 | 66,404 cells, 47,560 um2, setup +52.8 ps, hold +9.4 ps, 22.7 mW | `release-1.1` reads SIGNOFF PASS, 31 passed; own read-back fails (see Status) |
 
-## Release 1.0
-
-Release 1.0 is the block built by run `release-b`: `make -j4
-THREADS=10 handoff` from an empty `build/` at commit afd14f7, then the
-hand-off LEF and Liberty committed (d0e44e8), `make THREADS=10 signoff
-SIGNOFF_FLAGS=--record` (d0e44e8) and `signoff run
-signoff/ussela_pnt.toml --release` (0808468), whose verdict is
-SIGNOFF PASS ussela_pnt: 31 passed; not applicable: frozen, antenna, levels. The whole run at d0e44e8 failed only on its planted faults,
-because the scan shift script had no model for two clock gate sizes that the
-tree stage now uses; the script was fixed at 0808468 and the release run
-repeated every check with it. The run record of the release gives each step
-with its wall time and figures.
-
-To rebuild it, check out the release commit, make `build/` an empty folder
-(or a link to one) and run `make -j4 THREADS=10 signoff`: about 1 hour 50
-minutes to the views and half an hour of sign-off on 15 cores. The thread
-count is part of the synthesis stamp; the placed database came out the same
-at 3, 8 and 10 threads. Sign-off holds the committed views in `handoff/` to
-the rebuilt ones.
+To rebuild release 1.0, check out commit 0808468, make `build/` an empty
+folder (or a link to one) and run `make -j4 THREADS=10 signoff`: about 1 hour
+50 minutes to the views and half an hour of sign-off on 15 cores. To rebuild
+the 1.1 candidate, check out commit f788f43 and run `make -j4 THREADS=8
+handoff` and then `make THREADS=8 signoff`: 74 minutes to the views and 22
+minutes of sign-off. The thread count is part of the synthesis stamp, so a
+build repeats exactly only at the thread count it was made with. Sign-off
+holds the committed views in `handoff/` to the rebuilt ones.
 
 ## Tools
 
@@ -122,11 +115,11 @@ content of their inputs changes.
 | Folder | Contents |
 |---|---|
 | `doc/` | Specification, interface specification, microarchitecture notes, design review record, sign-off report (tables generated by `scripts/signoff_report.py`), integration notes (pin tables generated by `scripts/pin_table.py`) |
-| `handoff/` | The block's LEF and Liberty at SS, TT and FF, generated by `make handoff` and copied by `make handoff_commit` |
+| `handoff/` | The block's LEF and its nominal, late and early Liberty at SS, TT and FF, generated by `make handoff` and copied by `make handoff_commit` (release 1.1 candidate, build `release-c`) |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | Top-level testbench |
 | `model/` | Python reference model and vector generator |
-| `tests/` | Generated test cases, the model tests, planted faults of the own checks, the read-back wrapper and the mutant stand-in proof |
+| `tests/` | Generated test cases, the model tests, the engine unit test and monitor, planted faults of the own checks, the read-back wrappers and the mutant stand-in proof |
 | `constraints/` | SDC for the functional and shift modes |
 | `flow/` | ORFS synthesis settings and the project's own OpenROAD stages |
 | `scripts/` | The landing test and the project's own checks |
