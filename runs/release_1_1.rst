@@ -115,8 +115,21 @@ this hold.
 
 The check stays as it is and fails, so ``make signoff`` exits nonzero on
 this build. The cause lies in the block's margin at the scan inputs, not in
-the views. The fix planned is an extra hold margin for the scan inputs in the
-global route stage's repair, which needs a new build from an empty folder.
+the views.
+
+A first fix was tried and did not work. Trial ``route-1.1c`` rebuilt the
+global route and later stages of ``place-1.1b`` with the scan inputs'
+minimum input delay lowered by 20 ps for the global route stage's hold
+repair alone (the script change was not committed). After that repair the
+scan inputs showed at least 35.7 ps of hold at FF on the global route's
+estimates, but the routed block's own timing with the hand-off constraints
+still gave 10.2 ps at FF, and the read-back pair failed again at FF. The
+repair thus sees the scan inputs' hold very differently from the hand-off
+timing, which resolves the port delays to the register mean instead of the
+reference pin that the flow's constraints use, and with estimated instead
+of extracted wires. Which of the two makes the 25 ps was not found. The
+trial also lost 4.1 ps of setup at SS (+48.7 ps), from a different
+detailed route.
 
 Release run (release-1.1)
 -------------------------

@@ -24,6 +24,7 @@ route-1.1a  dd73ce0  global     +15.9     0.0       +14.8 FF   0
 place-1.1b  40e2fe1  placement  +100.8    0.0       +19.5                       26,354
 route-1.1b  40e2fe1  global     +19.0     0.0       +15.0 FF   0                (3)
 release-c   c61aae4  detailed   +52.8     0.0       +9.4 FF    0         0 (1)  27,113
+route-1.1c  (none)   detailed   +48.7     0.0       +9.1 FF    0         0 (1)
 ==========  =======  =========  ========  ========  =========  ========  =====  ==========
 
 (1) Router markers. Sign-off's own DRC of the GDS is given in the record.
@@ -74,6 +75,6 @@ Records:
 - Clock window of the SRAMs and the skew basis (``window-a``, ``skew-a``)
 - Timing model against the flat block (``tmodel-a`` to ``tmodel-d``)
 - Release 1.1 candidate, the shared engine built from an empty folder
-  (``release-c``, ``signoff-e``, ``release-1.1``); the RTL runs ``rtl-1.1a``
+  (``release-c``, ``signoff-e``, ``release-1.1``, ``route-1.1c``); the RTL runs ``rtl-1.1a``
   and ``rtl-1.1b`` and the trials ``place-1.1a`` to ``route-1.1b`` are in
   the records Area by unit and Mutant survivors and in this table

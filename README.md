@@ -54,10 +54,10 @@ levels. Every project script passes on it but one: the read-back of
 the new late and early Liberty views in the pair of abutted instances finds
 -1.1 ps of hold at `scan_in` at FF, because the pair's shared clock buffer
 delays the clock by about 7 ps and the scan inputs keep only 10.3 ps of
-hold at FF. The run record of the candidate gives the cause and the planned
-fix, a larger hold margin for the scan inputs, which needs another build
-from an empty folder. Until that build passes every check, 1.1 is not
-released.
+hold at FF. The run record of the candidate gives the cause and a first
+fix that was tried and did not work (a larger hold margin for the scan
+inputs in the global route stage). Until a build from an empty folder
+passes every check, 1.1 is not released.
 
 Two margins of the candidate are below those of release 1.0, setup at SS by
 0.7 ps and hold at FF by 0.6 ps, with their causes in the same record.
