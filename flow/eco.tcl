@@ -32,7 +32,24 @@ set hold_worst [sta::worst_slack_cmd min]
 set slew_violations [sta::max_slew_violation_count]
 puts "hold WNS [format %.1f [expr {$hold_worst * 1e12}]] ps, slew violations $slew_violations"
 
-if {$hold_worst >= 0.0 && $slew_violations == 0} {
+# Scan inputs
+# Each scan input feeds the first flop of its chain, which may sit on a late
+# branch of the tree: run release-c kept 10.3 ps of hold there at FF, the
+# least of any input, and two abutted instances whose clock pins share one
+# buffer read -1.1 ps. The global route stage cannot see this, because its
+# estimates gave these long wires twice their extracted capacitance and so
+# 25 to 37 ps more hold. Here, on extracted parasitics, the scan inputs are
+# held to scan_in_hold, so that a chip clock that reaches core_clk up to
+# 20 ps later than the budgets assume leaves them positive.
+set scan_in_hold 30.0
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_in_worst [expr {[get_property [lindex [find_timing_paths -path_delay min -from $scan_inputs] 0] slack] }]
+puts [format "scan input hold WNS %.1f ps, held to %.1f ps" $scan_in_worst $scan_in_hold]
+set scan_line [open $reports/6_route_shift_timing.txt a]
+puts $scan_line [format "routed, shift mode: scan input hold WNS %.1f ps" $scan_in_worst]
+close $scan_line
+
+if {$hold_worst >= 0.0 && $slew_violations == 0 && $scan_in_worst >= $scan_in_hold} {
   puts "no ECO needed"
 } else {
   # Repair
@@ -47,7 +64,12 @@ if {$hold_worst >= 0.0 && $slew_violations == 0} {
   unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
   global_route -start_incremental
   repair_design -slew_margin 5 -cap_margin 5
-  repair_timing -hold -hold_margin 10
+  # The scan inputs' minimum delay is lowered by the hold that they must keep
+  # beyond the margin, for this repair alone.
+  set hold_margin 10.0
+  set_input_delay {*}$::core_outside -min [expr {$hold_margin - $scan_in_hold}] $scan_inputs
+  repair_timing -hold -hold_margin $hold_margin
+  set_input_delay {*}$::core_outside -min 0 $scan_inputs
 
   set changed {}
   foreach inst [$block getInsts] {
