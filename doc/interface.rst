@@ -11,40 +11,40 @@ the tap history are given in the specification, section Numerics.
 Ports
 -----
 
-=================  =====  =====  ========  =====================================================
-Port               Dir    Width  Clock     Function
-=================  =====  =====  ========  =====================================================
-``core_clk``       in     1                Core clock, 1.0 GHz, pin at the southwest corner
-``core_rst_n``     in     1      async     Core reset, active low
-``reg_clk``        in     1                Register port clock, 250 MHz
-``reg_rst_n``      in     1      async     Register port reset, active low
-``in_valid``       in     1      core_clk  A beat is offered
-``in_ready``       out    1      core_clk  The block takes the beat offered
-``in_tone0``       in     32     core_clk  Tone of layer 0 (TRP 0), I in 31:16, Q in 15:0
-``in_tone1``       in     32     core_clk  Tone of layer 1 (TRP 1)
-``in_index``       in     11     core_clk  Tone index, 0 to 1,583
-``in_sym_first``   in     1      core_clk  First tone of a symbol
-``in_slot_first``  in     1      core_clk  First symbol of a slot, with ``in_sym_first``
-``in_burst_end``   in     1      core_clk  Last symbol of a burst, with ``in_sym_first``
-``out_valid``      out    1      core_clk  A beat is offered
-``out_ready``      in     1      core_clk  The receiver takes the beat offered
-``out_tone0``      out    32     core_clk  Corrected tone of layer 0
-``out_tone1``      out    32     core_clk  Corrected tone of layer 1
-``out_index``      out    11     core_clk  Tone index
-``out_sym_first``  out    1      core_clk  First tone of a symbol
-``out_slot_first`` out    1      core_clk  As at the input, on the first tone
-``out_burst_end``  out    1      core_clk  As at the input, on the first tone
-``csr_req``        in     1      reg_clk   Request level of the four-phase handshake
-``csr_write``      in     1      reg_clk   1 for a write, 0 for a read
-``csr_addr``       in     12     reg_clk   Word address
-``csr_wdata``      in     32     reg_clk   Write data
-``csr_ack``        out    1      reg_clk   Acknowledge level
-``csr_rdata``      out    32     reg_clk   Read data, valid while ``csr_ack`` is high
-``test_mode``      in     1      static    Test mode, 0 in functional use
-``scan_en``        in     1      core_clk  Scan shift enable, 0 in functional use
-``scan_in``        in     8      core_clk  Scan chain inputs
-``scan_out``       out    8      core_clk  Scan chain outputs, 0 outside test mode
-=================  =====  =====  ========  =====================================================
+==================  =====  =====  ========  =====================================================
+Port                Dir    Width  Clock     Function
+==================  =====  =====  ========  =====================================================
+``core_clk``        in     1                Core clock, 1.0 GHz, pin at the southwest corner
+``core_rst_n``      in     1      async     Core reset, active low
+``reg_clk``         in     1                Register port clock, 250 MHz
+``reg_rst_n``       in     1      async     Register port reset, active low
+``in_valid``        in     1      core_clk  A beat is offered
+``in_ready``        out    1      core_clk  The block takes the beat offered
+``in_tone0``        in     32     core_clk  Tone of layer 0 (TRP 0), I in 31:16, Q in 15:0
+``in_tone1``        in     32     core_clk  Tone of layer 1 (TRP 1)
+``in_index``        in     11     core_clk  Tone index, 0 to 1,583
+``in_sym_first``    in     1      core_clk  First tone of a symbol
+``in_slot_first``   in     1      core_clk  First symbol of a slot, with ``in_sym_first``
+``in_burst_end``    in     1      core_clk  Last symbol of a burst, with ``in_sym_first``
+``out_valid``       out    1      core_clk  A beat is offered
+``out_ready``       in     1      core_clk  The receiver takes the beat offered
+``out_tone0``       out    32     core_clk  Corrected tone of layer 0
+``out_tone1``       out    32     core_clk  Corrected tone of layer 1
+``out_index``       out    11     core_clk  Tone index
+``out_sym_first``   out    1      core_clk  First tone of a symbol
+``out_slot_first``  out    1      core_clk  As at the input, on the first tone
+``out_burst_end``   out    1      core_clk  As at the input, on the first tone
+``csr_req``         in     1      reg_clk   Request level of the four-phase handshake
+``csr_write``       in     1      reg_clk   1 for a write, 0 for a read
+``csr_addr``        in     12     reg_clk   Word address
+``csr_wdata``       in     32     reg_clk   Write data
+``csr_ack``         out    1      reg_clk   Acknowledge level
+``csr_rdata``       out    32     reg_clk   Read data, valid while ``csr_ack`` is high
+``test_mode``       in     1      static    Test mode, 0 in functional use
+``scan_en``         in     1      core_clk  Scan shift enable, 0 in functional use
+``scan_in``         in     8      core_clk  Scan chain inputs
+``scan_out``        out    8      core_clk  Scan chain outputs, 0 outside test mode
+==================  =====  =====  ========  =====================================================
 
 Every output leaves from a register, and every input except the clocks, the
 resets and ``test_mode`` enters a register first.
@@ -196,29 +196,29 @@ wrote. They take effect at the next slot start after a commit, as the
 specification's section Configuration and commit describes. Fields not listed
 in a register read 0.
 
-=====================  ========  ======  ===========================================  ============
-Register               Address   Access  Fields                                       Reset
-=====================  ========  ======  ===========================================  ============
-ID                     0x000     R       31:0 identification                          0x504E5401
-CONTROL                0x001     W       0 commit (write 1 to arm a load)             0
-STATUS                 0x002     R, W1C  0 commit_pending (R), 1 settled (R),         0x0000_0006
-                                         2 core_reset, 3 index_error,
-                                         4 marker_error, 5 short_symbol
-POSITION               0x003     R       15:0 slot count, 19:16 symbol number of the  0x0000_FFFF
-                                         latest symbol started at the ingress
-FIRST_START (layer l)  0x010+8l  RW      10:0 first cluster start F                   6
-SPACING (layer l)      0x011+8l  RW      10:0 cluster spacing S                       48
-COUNT (layer l)        0x012+8l  RW      7:0 cluster count N                          33
-LENGTH (layer l)       0x013+8l  RW      3:0 cluster length Lc                        4
-SEED (layer l)         0x014+8l  RW      30:0 pilot seed                              l + 1
-AMPLITUDE (layer l)    0x015+8l  RW      15:0 pilot amplitude A                       4096
-PROCESS_NOISE (t, j)   0x020+4t+j RW     23:0 Q of TRP t, tap j (0 CPE, 1 p, 2 m)     4096, 256, 256
-OBSERVATION_NOISE      0x030+4t+j RW     23:0 R of TRP t, tap j                       1024, 4096, 4096
-HISTORY_STATUS (h)     0x040+h   R       0 valid, 31:16 slot count of half h          0
-HISTORY_MASK (h)       0x042+h   R       15:0 TRP 0 written mask, 31:16 TRP 1 mask    0
-HISTORY_LOW            0x200+2a  R       Bits 31:0 of tap store word ``a``            none
-HISTORY_HIGH           0x201+2a  R       Bits 63:32 of the word of the last low read  none
-=====================  ========  ======  ===========================================  ============
+=====================  ==========  ======  ===========================================  ============
+Register               Address     Access  Fields                                       Reset
+=====================  ==========  ======  ===========================================  ============
+ID                     0x000       R       31:0 identification                          0x504E5401
+CONTROL                0x001       W       0 commit (write 1 to arm a load)             0
+STATUS                 0x002       R, W1C  0 commit_pending (R), 1 settled (R),         0x0000_0006
+                                           2 core_reset, 3 index_error,
+                                           4 marker_error, 5 short_symbol
+POSITION               0x003       R       15:0 slot count, 19:16 symbol number of the  0x0000_FFFF
+                                           latest symbol started at the ingress
+FIRST_START (layer l)  0x010+8l    RW      10:0 first cluster start F                   6
+SPACING (layer l)      0x011+8l    RW      10:0 cluster spacing S                       48
+COUNT (layer l)        0x012+8l    RW      7:0 cluster count N                          33
+LENGTH (layer l)       0x013+8l    RW      3:0 cluster length Lc                        4
+SEED (layer l)         0x014+8l    RW      30:0 pilot seed                              l + 1
+AMPLITUDE (layer l)    0x015+8l    RW      15:0 pilot amplitude A                       4096
+PROCESS_NOISE (t, j)   0x020+4t+j  RW      23:0 Q of TRP t, tap j (0 CPE, 1 p, 2 m)     4096, 256, 256
+OBSERVATION_NOISE      0x030+4t+j  RW      23:0 R of TRP t, tap j                       1024, 4096, 4096
+HISTORY_STATUS (h)     0x040+h     R       0 valid, 31:16 slot count of half h          0
+HISTORY_MASK (h)       0x042+h     R       15:0 TRP 0 written mask, 31:16 TRP 1 mask    0
+HISTORY_LOW            0x200+2a    R       Bits 31:0 of tap store word ``a``            none
+HISTORY_HIGH           0x201+2a    R       Bits 63:32 of the word of the last low read  none
+=====================  ==========  ======  ===========================================  ============
 
 The STATUS bits ``core_reset``, ``index_error``, ``marker_error`` and
 ``short_symbol`` are sticky and clear when the host writes 1 to them.
@@ -259,18 +259,18 @@ Concurrent requests
 Where two requests meet on one register or resource in the same cycle, the
 outcome is as follows.
 
-==========================================  =============================================================
-Requests                                    Outcome
-==========================================  =============================================================
-Tracker writes and a host read of the       Tracker 0 first, then tracker 1, then the host read. A read of
-tap store                                   a word written in the same cycle returns the new word.
-Commit and slot start                       The load uses the state before the commit, so the commit is
-                                            taken at the following slot start.
-Host write to a staging register and a      The load takes the value before the write.
+===========================================  =============================================================
+Requests                                     Outcome
+===========================================  =============================================================
+Tracker writes and a host read of the        Tracker 0 first, then tracker 1, then the host read. A read of
+tap store                                    a word written in the same cycle returns the new word.
+Commit and slot start                        The load uses the state before the commit, so the commit is
+                                             taken at the following slot start.
+Host write to a staging register and a       The load takes the value before the write.
 load of the active bank
-Host clear of a sticky bit and a new event  The bit stays set.
-Two HISTORY_LOW reads before a HISTORY_HIGH The high read returns the later word.
-History read of the half being filled       Returns the word as it stands. The mask shows which symbols
-                                            are complete. The address selects the half, so a slot start
-                                            never changes which half a read sees.
-==========================================  =============================================================
+Host clear of a sticky bit and a new event   The bit stays set.
+Two HISTORY_LOW reads before a HISTORY_HIGH  The high read returns the later word.
+History read of the half being filled        Returns the word as it stands. The mask shows which symbols
+                                             are complete. The address selects the half, so a slot start
+                                             never changes which half a read sees.
+===========================================  =============================================================

@@ -41,7 +41,8 @@ overflow on any layer. The map shows the load spread over the west region and
 the middle band with no hot spot.
 
 .. image:: pictures/routed_congestion.png
- The accumulator loops kept
+
+The accumulator loops kept
 96.7 ps at SS and 499.0 ps at FF. Setup gained 27 ps from global route
 (+4.8 ps) to the extracted layout.
 

@@ -25,6 +25,7 @@ place-1.1b  40e2fe1  placement  +100.8    0.0       +19.5                       
 route-1.1b  40e2fe1  global     +19.0     0.0       +15.0 FF   0                (3)
 release-c   c61aae4  detailed   +52.8     0.0       +9.4 FF    0         0 (1)  27,113
 route-1.1c  (none)   detailed   +48.7     0.0       +9.1 FF    0         0 (1)
+eco-1.1d    f740ab6  detailed   +52.9     0.0       +9.8 FF    0         0 (1)
 ==========  =======  =========  ========  ========  =========  ========  =====  ==========
 
 (1) Router markers. Sign-off's own DRC of the GDS is given in the record.
@@ -78,3 +79,5 @@ Records:
   (``release-c``, ``signoff-e``, ``release-1.1``, ``route-1.1c``); the RTL runs ``rtl-1.1a``
   and ``rtl-1.1b`` and the trials ``place-1.1a`` to ``route-1.1b`` are in
   the records Area by unit and Mutant survivors and in this table
+- Scan-input hold on estimated and extracted wires (``hold-a``,
+  ``eco-1.1d``)
