@@ -178,7 +178,7 @@ Budgets
        seven 1.7 ps short of the window; skew 60.7 ps with them; hold
        +10.0 ps at FF). The window was later derived from the SRAMs' own
        paths (specification, section Clock tree), and the SRAM window script
-       checks each routed block against it (run ``release-c``: 20.3 to
+       checks each routed block against it (run ``release-d``: 20.3 to
        34.7 ps ahead at SS, every SRAM inside its range)
    * - R20
      - Region sizes did not follow the cell distribution.

@@ -303,7 +303,12 @@ The hand-off constraints give the port budgets as fixed times, for a clock
 that reaches the pin as in the block's own timing. Where the chip's clock
 reaches the pin later, the budgets move with it. Two instances whose clock
 pins share one ``BUFx4_ASAP7_75t_L`` read about 12 ps better on input setup
-and output hold at SS for that reason alone.
+and output hold at SS for that reason alone, and worse by as much on input
+hold and output setup. With the late and early views at FF, such a pair
+keeps 11.3 ps of hold at the tone inputs and 22.9 ps at the scan inputs
+(run ``release-d``). The block holds its scan inputs to at least 30 ps of
+hold at every corner (34.3 ps at FF in ``release-d``), so that they are not
+the first inputs to fail when the chip's clock comes late.
 
 The SRAM macros have typical Liberty only. Every path through them is timed
 at every corner with that view and a 10% derate, so the model's arcs that
@@ -333,10 +338,3 @@ sign-off report, section Open items. Besides that:
 - DRC ran on |fig-drc-windows| of the die's windows, and the SRAMs are black
   boxes in DRC and LVS.
 - The static drop was computed with ideal supplies at the feed points.
-- The scan inputs keep only 10.3 ps of hold at FF against the block's own
-  clock in the release 1.1 candidate (run ``release-c``). A chip clock that
-  reaches ``core_clk`` later than the budgets assume takes that margin first:
-  two abutted instances whose clock pins share one ``BUFx4_ASAP7_75t_L``
-  read -1.1 ps of hold at ``scan_in`` at FF with the late and early views.
-  The chip must bring ``core_clk`` to the pin within the budgets, or add
-  delay on the scan inputs.

@@ -443,7 +443,8 @@ cells for each tracker and 12,300 for the deriver in the flat netlist, against
 shares one arithmetic engine among the three, and the units now take the
 figures below (run ``hier-1.1`` for the hierarchical count, ``place-1.1b``
 for the flat netlist). The routed release build of release 1.1
-(``release-c``) holds 66,404 placed cells.
+(``release-d``) holds 66,410 placed cells, six of them the ECO stage's hold
+buffers at the scan inputs.
 
 ====================  ========  ==================  ===================
 Unit                  Planned   Release 1.0, flat   Release 1.1, flat
@@ -537,7 +538,7 @@ Total, against 350                             290
 The release 1.1 die is about 3% narrower and shorter than release 1.0's
 (213.0 x 243.8 um), so the feed from the southwest corner to the sinks'
 centroid shrinks from about 230 um to about 210 um, and the other stages keep
-their budgets. The routed tree of ``release-c`` came to 271.1 ps of
+their budgets. The routed tree of ``release-d`` came to 271.0 ps of
 insertion and 57.9 ps of skew at SS, in both modes.
 
 After the tree builder, each tree buffer that drives more than eight
@@ -598,7 +599,12 @@ an SRAM clock lies outside its own range. Port registers stay within 30 ps of th
 mean arrival, the sign-off limit for ASAP7. After the tree the constraints are
 read again with the clock propagated, and setup and hold are repaired at the
 slow and fast corners, with ``scan_en`` left free so that shift paths are
-repaired too.
+repaired too. The scan inputs keep at least 30 ps of hold at every corner,
+so that a chip clock that reaches ``core_clk`` up to 20 ps later than the
+budgets assume leaves them positive. Their wires run from the north edge to
+the first flop of each chain, and the global route's estimates overstate
+them, so the ECO stage repairs them on the routed block's extracted
+parasitics (run record Scan-input hold on estimated and extracted wires).
 
 Power grid
 ----------
@@ -667,6 +673,6 @@ and rounding shifter for work that takes a few hundred cycles per symbol.
 Release 1.1 therefore shares one arithmetic engine among the three (section
 Normal operation), with every format and the model unchanged. The RTL of
 release 1.1 is frozen at commit 40e2fe1, the last change to ``rtl/`` before
-its release build ``release-c``. From then on an RTL change needs a reason
+its first build from an empty folder, ``release-c``. From then on an RTL change needs a reason
 from a report, a review finding or a failing test, and its commit message
 gives that reason.

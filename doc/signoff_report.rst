@@ -14,8 +14,8 @@ flow's own reports, by the command below::
 
 which writes the tables and the figures that the integration notes use. The
 flow's own reports that the tables read are those of the build that the run
-signed off, run ``release-c`` (built at commit c61aae4), the candidate of
-release 1.1. The report of release 1.0 (run ``release-1.0`` on build
+signed off, run ``release-d`` (built at commit f740ab6), the release build
+of release 1.1. The report of release 1.0 (run ``release-1.0`` on build
 ``release-b``) stands at commit 6208c03 and before. The command
 fails on a line of a report that it cannot parse and on a report that lacks a
 section. A figure that the run did not produce is written as "not reported",
@@ -206,13 +206,13 @@ removed.
    :end-before: .. end open_items
 
 The project's own read-back of the hand-off views is not a check of the
-command, so it is not in the table. On build ``release-c`` it failed: the
-late and early Liberty views read -1.1 ps of hold at ``scan_in`` at FF in
-the pair of abutted instances, whose shared clock buffer delays the clock by
-about 7 ps against the budgets. In one instance the views were not
-optimistic against the block at any interface. The run record of the release
-1.1 candidate gives the cause and the planned fix, and until it is built the
-candidate is not released.
+command, so it is not in the table. On build ``release-d`` it passed at SS,
+TT and FF: the late and early Liberty views read no interface more than
+0.4 ps better than the block in one instance, and the pair of abutted
+instances, whose shared clock buffer delays the clock by about 7 ps against
+the budgets, kept 11.3 ps of hold at FF. On the first build of release 1.1,
+``release-c``, it had failed at the scan inputs' hold; the run record of
+release 1.1 gives the cause and the fix.
 
 The pending list gives each open item's figure and reason:
 

@@ -26,6 +26,7 @@ route-1.1b  40e2fe1  global     +19.0     0.0       +15.0 FF   0                
 release-c   c61aae4  detailed   +52.8     0.0       +9.4 FF    0         0 (1)  27,113
 route-1.1c  (none)   detailed   +48.7     0.0       +9.1 FF    0         0 (1)
 eco-1.1d    f740ab6  detailed   +52.9     0.0       +9.8 FF    0         0 (1)
+release-d   f740ab6  detailed   +52.9     0.0       +9.8 FF    0         0 (1)  27,114
 ==========  =======  =========  ========  ========  =========  ========  =====  ==========
 
 (1) Router markers. Sign-off's own DRC of the GDS is given in the record.
@@ -41,22 +42,25 @@ folder.
 Sign-off runs on the routed block, with the slow-corner setup slack and the
 worst hold slack of any mode and corner as sign-off reads them:
 
-===========  ========  =============  ==========  ==========  =======================================
-Run          Commit    Layout         Setup (ps)  Hold (ps)   Verdict
-===========  ========  =============  ==========  ==========  =======================================
-signoff-a    38b70ac   route-h        +28.0       -49.7       FAIL: structure, routing, drc, lvs,
-                                                              slack, electrical
-signoff-b    bdf8efa   eco-i          +27.1       +10.0       OPEN: mutants (pending)
-signoff-c    56af34e   eco-i          +27.1       +10.0       OPEN: mutants (pending), record
-                                                              compared and passed
-signoff-d    d0e44e8   release-b      +53.5       +10.0       FAIL: faults, since the scan shift
-                                                              script had no model for two clock
-                                                              gate sizes; 28 other checks passed
-release-1.0  0808468   release-b      +53.5       +10.0       PASS, 31 passed (release run)
-signoff-e    6208c03   release-c      +52.8       +9.4        PASS, 30 passed, record written; own
-                                                              read-back failed (release 1.1 record)
-release-1.1  f788f43   release-c      +52.8       +9.4        PASS, 31 passed (release run)
-===========  ========  =============  ==========  ==========  =======================================
+============  ========  =============  ==========  ==========  =======================================
+Run           Commit    Layout         Setup (ps)  Hold (ps)   Verdict
+============  ========  =============  ==========  ==========  =======================================
+signoff-a     38b70ac   route-h        +28.0       -49.7       FAIL: structure, routing, drc, lvs,
+                                                               slack, electrical
+signoff-b     bdf8efa   eco-i          +27.1       +10.0       OPEN: mutants (pending)
+signoff-c     56af34e   eco-i          +27.1       +10.0       OPEN: mutants (pending), record
+                                                               compared and passed
+signoff-d     d0e44e8   release-b      +53.5       +10.0       FAIL: faults, since the scan shift
+                                                               script had no model for two clock
+                                                               gate sizes; 28 other checks passed
+release-1.0   0808468   release-b      +53.5       +10.0       PASS, 31 passed (release run)
+signoff-e     6208c03   release-c      +52.8       +9.4        PASS, 30 passed, record written; own
+                                                               read-back failed (release 1.1 record)
+release-1.1   f788f43   release-c      +52.8       +9.4        PASS, 31 passed (release run)
+signoff-f     4744be5   release-d      +52.9       +9.8        PASS, 30 passed, record written; every
+                                                               own script passed (release 1.1 record)
+release-1.1d  ac75af1   release-d      +52.9       +9.8        PASS, 31 passed (release run)
+============  ========  =============  ==========  ==========  =======================================
 
 Records:
 
@@ -75,8 +79,9 @@ Records:
 - Area by unit of release 1.0 (``hier-1.0``)
 - Clock window of the SRAMs and the skew basis (``window-a``, ``skew-a``)
 - Timing model against the flat block (``tmodel-a`` to ``tmodel-d``)
-- Release 1.1 candidate, the shared engine built from an empty folder
-  (``release-c``, ``signoff-e``, ``release-1.1``, ``route-1.1c``); the RTL runs ``rtl-1.1a``
+- Release 1.1, the shared engine built from an empty folder (``release-c``,
+  ``signoff-e``, ``release-1.1``, ``route-1.1c``, ``release-d``,
+  ``signoff-f``, ``release-1.1d``); the RTL runs ``rtl-1.1a``
   and ``rtl-1.1b`` and the trials ``place-1.1a`` to ``route-1.1b`` are in
   the records Area by unit and Mutant survivors and in this table
 - Scan-input hold on estimated and extracted wires (``hold-a``,
