@@ -71,6 +71,14 @@ if {$hold_worst >= 0.0 && $slew_violations == 0 && $scan_in_worst >= $scan_in_ho
   repair_timing -hold -hold_margin $hold_margin
   set_input_delay {*}$::core_outside -min 0 $scan_inputs
 
+  # The repaired nets are timed on the resizer's estimates until the block
+  # is extracted again.
+  set scan_in_repaired [get_property [lindex [find_timing_paths -path_delay min -from $scan_inputs] 0] slack]
+  puts [format "scan input hold WNS %.1f ps after repair" $scan_in_repaired]
+  set scan_line [open $reports/6_route_shift_timing.txt a]
+  puts $scan_line [format "routed, shift mode: scan input hold WNS %.1f ps after repair, repaired nets estimated" $scan_in_repaired]
+  close $scan_line
+
   set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -58,7 +58,7 @@ flow_force:
 $(eval $(call content_stamp,synth,$(FLOW_RTL) flow/config.mk flow/canonical_netlist.py,$(FLOW_RTL) $(ORFS_MAKE)))
 $(eval $(call content_stamp,floorplan,$(FLOW_DIR)/1_synth.v flow/floorplan.tcl $(FLOW_SETUP)))
 $(eval $(call content_stamp,grid,$(FLOW_DIR)/2_floorplan.odb flow/power_grid.tcl $(FLOW_SETUP)))
-$(eval $(call content_stamp,scan,$(FLOW_DIR)/3_grid.odb flow/scan.tcl $(FLOW_SETUP)))
+$(eval $(call content_stamp,scan,$(FLOW_DIR)/3_grid.odb flow/scan.tcl flow/spares.tcl flow/spare_regions.tcl $(FLOW_SETUP)))
 $(eval $(call content_stamp,place,$(FLOW_DIR)/4_scan.odb flow/place.tcl $(FLOW_SETUP)))
 $(eval $(call content_stamp,placed_report,$(FLOW_DIR)/placed.odb flow/report_placed.tcl $(FLOW_SETUP),$(FLOW_ACCUMULATORS)))
 $(eval $(call content_stamp,cts,$(FLOW_DIR)/placed.odb flow/cts.tcl flow/shift_hold.tcl $(FLOW_SETUP)))

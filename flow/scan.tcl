@@ -150,6 +150,12 @@ puts "possible synchronizer first stages: [dict size $first_stages]"
 # Locations for stitching
 global_placement -density 0.62 -overflow 0.3
 
+# Spare cells
+# The spare flops are ungated sinks of core_clk and join the chains like any
+# other flop, so that a fix that uses one changes only its data input.
+source [file join [file dirname [info script]] spares.tcl]
+lappend core_flops {*}$spare_flops
+
 # Chain order
 # The flops are taken in horizontal bands from north to south, alternately
 # eastward and westward, so the core tree ends in the southwest beside the

@@ -6,6 +6,10 @@ set_thread_count $::env(FLOW_THREADS)
 
 source $platform_dir/liberty_suppressions.tcl
 
+# Kept spare cells are skipped by every global_connect after the one that
+# joined their supplies, with a warning for each.
+suppress_message ODB 383
+
 # Corners
 # A stage times the slow corner alone unless it sets flow_corners before it
 # sources this file. The typical corner serves the hand-off views and reports.
