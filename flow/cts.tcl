@@ -483,18 +483,6 @@ foreach tap $sram_taps {
 
 report_corners "tree built"
 
-# Spare flops
-# With the tree built, the spare flops are kept from sizing and moving like
-# the other spares.
-set spare_flops 0
-foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
-    $inst setDoNotTouch 1
-    incr spare_flops
-  }
-}
-puts "spare flops kept: $spare_flops"
-
 # Repair
 # The gates' copies added loads to the enable and test enable nets.
 repair_flow_design

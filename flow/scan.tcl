@@ -148,7 +148,9 @@ foreach inst $scan_flops {
 puts "possible synchronizer first stages: [dict size $first_stages]"
 
 # Locations for stitching
-global_placement -density 0.62 -overflow 0.3
+# The placement stage's density and routability setting, so that the flops
+# spread here as they will there and the spare clusters cover them.
+global_placement -density 0.55 -routability_driven -overflow 0.3
 
 # Spare cells
 # The spare flops are ungated sinks of core_clk and join the chains like any

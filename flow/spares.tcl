@@ -2,11 +2,12 @@
 # global placement has given every flop a location
 
 # Reach
-# A fix may spend about half of the setup margin at SS on its detour to a
-# spare and back, which an x2 spare covers within 16 um of the logic that it
-# changes. A cluster spans about 1 um around its grid point.
-set spare_reach 16.0
-set grid_radius [expr {$spare_reach - 1.0}]
+# A fix may spend half of the setup margin at SS on its detour to a spare and
+# back, which an x2 spare covers on either edge within 15 um of the logic that
+# it changes. A cluster's cells lie within about 1.5 um of its grid point, and
+# the flops move a little between this placement and the final one.
+set spare_reach 15.0
+set grid_radius [expr {$spare_reach - 2.0}]
 set spare_rows 4
 
 # Cluster contents
@@ -21,7 +22,7 @@ set spare_kinds {
   ao22  AO22x2_ASAP7_75t_L  1
   oa21  OA21x2_ASAP7_75t_L  1
   xor2  XOR2x2_ASAP7_75t_L  1
-  flop  SDFHx1_ASAP7_75t_L  1
+  flop  SDFHx2_ASAP7_75t_L  1
   tielo TIELOx1_ASAP7_75t_L 1
 }
 
@@ -43,9 +44,9 @@ foreach {region rectangles} $spare_regions {
 }
 foreach inst [$spare_block getInsts] {
   if {![is_flop $inst]} continue
-  lassign [$inst getLocation] x y
-  set x [ord::dbu_to_microns $x]
-  set y [ord::dbu_to_microns $y]
+  set box [$inst getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
   foreach {region rectangles} $spare_regions {
     foreach rectangle $rectangles {
       if {![inside_rectangle $rectangle $x $y]} continue
@@ -159,29 +160,28 @@ proc row_start {row x width} {
   return [expr {max([$box xMin], min($x - $width / 2, [$box xMax] - 2 * $width))}]
 }
 
-# The row that holds y and x, or the nearest one above or below it
-proc row_at {x y offset} {
+# The rows nearest a point first, by the distance from the point to each
+# row segment. Rows beside the macros are cut by their halos, so a grid
+# point at a region's edge takes the nearest rows inward of it.
+proc rows_at {x y} {
   global spare_rows_by_y
-  set keys [lsort -integer [dict keys $spare_rows_by_y]]
-  set index [lsearch -bisect -integer $keys $y]
-  set index [expr {max(0, min([llength $keys] - 1, $index + $offset))}]
-  set best ""
-  foreach row [dict get $spare_rows_by_y [lindex $keys $index]] {
-    set box [$row getBBox]
-    set distance [expr {max(0, [$box xMin] - $x, $x - [$box xMax])}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $row
-      set best_distance $distance
+  set rows {}
+  dict for {row_y segments} $spare_rows_by_y {
+    foreach row $segments {
+      set box [$row getBBox]
+      set across [expr {max(0, [$box xMin] - $x, $x - [$box xMax])}]
+      lappend rows [list [expr {abs($row_y + [$box dy] / 2 - $y) + $across}] $row]
     }
   }
-  return $best
+  return [lmap item [lsort -integer -index 0 $rows] {lindex $item 1}]
 }
 
 # Clusters
-# Each cluster is packed into four adjacent rows around its grid point, on
-# free sites, in the row's orientation. Combinational and tie spares are
-# kept from sizing and buffering from here on. The flops are kept only once
-# the tree is built, since the tree builder stops on a kept flop.
+# Each cluster is packed into the four rows nearest its grid point, on free
+# sites, in the row's orientation. Combinational and tie spares are kept
+# from sizing and buffering from here on. The flops are not kept, because
+# the tree builder stops on a kept flop and hold repair cannot buffer the
+# scan input of one. Their fixed place keeps them where they are.
 set db [ord::get_db]
 set clock_net [[$spare_block findBTerm core_clk] getNet]
 set spare_flops {}
@@ -198,8 +198,9 @@ foreach point $cluster_points {
   set row_width [expr {[tcl::mathop::+ {*}[lmap cell $cells {[lindex $cell 2] getWidth}]] / $spare_rows}]
   set x_dbu [ord::microns_to_dbu $x]
   set y_dbu [ord::microns_to_dbu $y]
-  set row_offset [expr {-$spare_rows / 2}]
-  set row [row_at $x_dbu $y_dbu $row_offset]
+  set rows [rows_at $x_dbu $y_dbu]
+  set row_index 0
+  set row [lindex $rows 0]
   set cursor [row_start $row $x_dbu $row_width]
   set filled 0
   set tie_net [odb::dbNet_create $spare_block "${prefix}_tie"]
@@ -209,11 +210,11 @@ foreach point $cluster_points {
     set width [$master getWidth]
     set site [free_site $row $cursor $width]
     while {$filled >= $row_width || $site < 0} {
-      incr row_offset
-      if {$row_offset > 2 * $spare_rows} {
+      incr row_index
+      if {$row_index >= 2 * $spare_rows || $row_index >= [llength $rows]} {
         utl::error FLW 35 "no free site for $name"
       }
-      set row [row_at $x_dbu $y_dbu $row_offset]
+      set row [lindex $rows $row_index]
       set site [free_site $row [row_start $row $x_dbu $row_width] $width]
       set filled 0
     }
