@@ -7,7 +7,7 @@ SIGNOFF_DIR := build/signoff
 
 include flow/flow.mk
 
-.PHONY: all test cases model_test bench mutants early scan_shift four_state engine_unit engine_monitor clean
+.PHONY: all test cases model_test bench mutants early scan_shift four_state engine_unit engine_monitor buffer_monitor cluster_limit_proof clean
 
 all: place
 
@@ -40,6 +40,14 @@ engine_unit:
 engine_monitor:
 	bash tests/engine/run_engine_monitor.sh build/engine_monitor
 
+# Symbol buffer reads and writes against the output beats, in every bench run
+buffer_monitor:
+	bash tests/buffers/run_buffer_monitor.sh build/buffer_monitor
+
+# No cluster accumulator of a correlator can saturate (SBY, abc pdr)
+cluster_limit_proof:
+	$(PYTHON) tests/mutants/prove_cluster_limit.py build/cluster_limit
+
 # Constraints and taps on the placed database
 early: $(FLOW_DIR)/placed.odb
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/placed.odb --out $(SIGNOFF_DIR)/early
@@ -50,9 +58,3 @@ test:
 
 clean:
 	rm -rf build/*
-
-# Stand-in equivalence proofs for mutants that sign-off leaves as survivors
-.PHONY: mutant_proof
-
-mutant_proof:
-	$(PYTHON) tests/mutants/prove_mutant.py

@@ -76,6 +76,27 @@ class PhaseNoiseChannel:
         return received
 
 
+class NeighbourFlipChannel:
+    """One TRP's path with an ICI tap from the lower neighbour whose sign flips every symbol, and AWGN."""
+
+    def __init__(self, rng, center, neighbour, snr_db=None):
+        self.rng = rng
+        self.center = center
+        self.neighbour = neighbour
+        self.snr_db = snr_db
+
+    def apply(self, tones):
+        lower = np.concatenate(([0], tones[:-1]))
+        received = self.center * tones + self.neighbour * lower
+        self.neighbour = -self.neighbour
+
+        if self.snr_db is not None:
+            power = np.mean(np.abs(tones) ** 2)
+            deviation = np.sqrt(power / 2 * 10 ** (-self.snr_db / 10))
+            received = received + self.rng.normal(0, deviation, TONES) + 1j * self.rng.normal(0, deviation, TONES)
+        return received
+
+
 def quantize(tones):
     i = np.clip(np.round(tones.real), -32768, 32767).astype(int)
     q = np.clip(np.round(tones.imag), -32768, 32767).astype(int)

@@ -10,7 +10,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from channel import PhaseNoiseChannel, quantize, transmitted_symbol  # noqa: E402
+from channel import NeighbourFlipChannel, PhaseNoiseChannel, quantize, transmitted_symbol  # noqa: E402
 import ussela_pnt_model as model  # noqa: E402
 from ussela_pnt_model import (AMPLITUDE, COUNT, FIRST_START, LENGTH, OBSERVATION_NOISE,  # noqa: E402
                               PROCESS_NOISE, SEED, SPACING, TONES, Beat, ConfigurationSchedule,
@@ -86,12 +86,14 @@ def numbered(plans):
         yield plan, slot_index, number
 
 
-def channel_tones(rng, plans, records, channels, modulations, muted=(False, False)):
-    """Received tones of every planned symbol, and the ideal transmitted tones."""
+def channel_tones(rng, plans, records, channels, modulations, muted=(False, False), first=0, last=None):
+    """Received tones of the planned symbols first to last, and the ideal transmitted tones."""
     schedule = ConfigurationSchedule(records)
     received = []
     ideal = []
-    for plan, slot_index, number in numbered(plans):
+    for ordinal, (plan, slot_index, number) in enumerate(numbered(plans)):
+        if ordinal < first or (last is not None and ordinal >= last):
+            continue
         configuration = schedule.for_slot(slot_index)
         symbol_received = []
         symbol_ideal = []
@@ -316,9 +318,25 @@ def zero_clusters_case():
                 beats_from_tones(plans, received), records, ideal)
 
 
+# The second slot gives TRP 0 an ICI tap from the lower neighbour that flips
+# its sign every symbol, with noise settings that hold that tap's smoothing
+# gain near 0.5, so the filtered tap swings far between symbols. Some smoothed
+# side taps then sit close enough to a rounding step that the low bits of the
+# smoothing gain reach the output.
+NEIGHBOUR_CENTER = 0.7
+NEIGHBOUR_TAP = 1.5 * NEIGHBOUR_CENTER * np.exp(0.7j)
+NEIGHBOUR_NOISE = (512, 1024)
+NEIGHBOUR_AMPLITUDE = 2048
+NEIGHBOUR_SYMBOLS = 10
+NEIGHBOUR_IDLE = 2300
+NEIGHBOUR_SEED = 18
+
+
 def band_edge_case():
     rng = np.random.default_rng(7)
-    plans = plan_slots([3], 0)
+    plans = plan_slots([3, NEIGHBOUR_SYMBOLS], 0)
+    for plan in plans[3:]:
+        plan.idle = NEIGHBOUR_IDLE
     records = []
     for layer, length in ((0, 4), (1, 8)):
         records += [
@@ -327,12 +345,22 @@ def band_edge_case():
             layer_record(0, COUNT, layer, 80),
             layer_record(0, LENGTH, layer, length),
         ]
+    records += [
+        noise_record(1, PROCESS_NOISE, 0, 1, NEIGHBOUR_NOISE[0]),
+        noise_record(1, OBSERVATION_NOISE, 0, 1, NEIGHBOUR_NOISE[1]),
+        layer_record(1, AMPLITUDE, 0, NEIGHBOUR_AMPLITUDE),
+    ]
     channels = phase_noise_channels(rng)
-    received, ideal = channel_tones(rng, plans, records, channels, ("16qam", "qpsk"))
+    received, ideal = channel_tones(rng, plans, records, channels, ("16qam", "qpsk"), last=3)
+    flip_rng = np.random.default_rng(NEIGHBOUR_SEED)
+    flip_channels = [NeighbourFlipChannel(flip_rng, NEIGHBOUR_CENTER, NEIGHBOUR_TAP, SNR_DB), channels[1]]
+    flip_received, flip_ideal = channel_tones(flip_rng, plans, records, flip_channels, ("qpsk", "qpsk"), first=3)
     return Case("band_edge",
                 "Back-to-back symbols whose last cluster ends on tone 1,583 (layer 1 cut there by the band "
-                "edge) and whose first cluster starts on tone 0.",
-                beats_from_tones(plans, received), records, ideal)
+                "edge) and whose first cluster starts on tone 0, then a slot of ten symbols in which TRP 0 has "
+                "an ICI tap 1.5 times its center tap, flipping sign every symbol, so that some smoothed side "
+                "taps sit at a rounding step.",
+                beats_from_tones(plans, received + flip_received), records, ideal + flip_ideal)
 
 
 def malformed_records():

@@ -438,8 +438,7 @@ class Tracker:
                 xn = tuple(sat(x[i] + rnd(k * (z[j][i] - x[i]), 16), 24) for i in range(2))
                 pn = usat(rnd(pp * (65536 - k), 16), 24)
 
-                yp, ep = reciprocal(pp)
-                g = min(rnd(p * yp, ep), 65536)
+                g = self.smoothing_gain(j, p, pp)
                 xs = tuple(sat(x[i] + rnd(g * (xn[i] - x[i]), 16), 24) for i in range(2))
 
                 predicted.append(pp)
@@ -459,6 +458,10 @@ class Tracker:
         self.p = step.filtered_p
         self.steps.append(step)
         return step
+
+    def smoothing_gain(self, tap, p, pp):
+        yp, ep = reciprocal(pp)
+        return min(rnd(p * yp, ep), 65536)
 
 
 # Tap deriver
@@ -608,7 +611,7 @@ def check_schedule(symbols, schedule):
             raise SettlingError(f"slot {slot_index - 1} has fewer than three symbols before a configuration change")
 
 
-def run(beats, records=(), side_taps=True):
+def run(beats, records=(), side_taps=True, tracker=Tracker):
     schedule = ConfigurationSchedule(records)
     ingress = Ingress()
     for beat in beats:
@@ -616,7 +619,7 @@ def run(beats, records=(), side_taps=True):
     symbols = ingress.closed
     check_schedule(symbols + ([ingress.open_symbol] if ingress.open_symbol else []), schedule)
 
-    trackers = [Tracker(trp) for trp in range(LAYERS)]
+    trackers = [tracker(trp) for trp in range(LAYERS)]
     store = TapStore()
     queue = []
     output = []

@@ -268,3 +268,210 @@ inverted it found a difference at once, because a free input can grant the
 engine and return a result while the deriver is idle, which the engine
 never does. The proof therefore fails, as listed, and would need the
 engine's protocol as assumptions to say anything about the block.
+
+Release 1.2 (mutants-12a to mutants-12b)
+----------------------------------------
+
+The draw and the RTL are those of release 1.1, so the survivors of its last
+whole sign-off (``signoff-f``) stood: mutants 0, 3, 22 and 27, with 26 of 30
+caught. One of them is now caught by the bench, two are shown unreachable,
+and one is caught by a monitor of our own that the command does not count.
+
+===========================  ======================  ======================
+Figure                       signoff-f (1.1)         mutants-12b
+===========================  ======================  ======================
+all, 85% needed              26 of 30 (86.7%)        27 of 30 (90.0%)
+control, 70% needed          20 of 20                20 of 20
+survivors                    0, 3, 22, 27            0, 3, 22
+lines covered                99.862%                 99.862%
+branches covered             99.196%                 99.196%
+drain_cycles                 6,971                   6,971
+ingress_stall_cycles         0                       0
+bench_cycles (workload)      145,929                 145,929
+band_edge run, cycles        18,196                  53,941
+===========================  ======================  ======================
+
+======  ===========================================  =================================================
+Mutant  Change                                       Outcome
+======  ===========================================  =================================================
+0       ``limit[0]`` of layer 1's cluster adder      Unreachable: no cluster adder can saturate, proved
+        ``am_q`` stuck at 1                          on the unit (``cluster-12a``)
+3       ``read_on`` inverted in the read enable of   Stays a survivor of the command. The buffer
+        layer 1's buffer 2                           monitor fails on it in 7 of 12 runs (``buffers-12b``)
+22      The rounding shifter's range check stuck     Unreachable: no operation of the trackers or the
+        at 1                                         deriver leaves the 38-bit range (bounds below)
+27      Bit 3 of the engine's result stuck at 0      Caught by ``test=band_edge`` (``mutants-12a``)
+        into TRP 0's smoothing gain of tap p
+======  ===========================================  =================================================
+
+Mutant 27, caught
+~~~~~~~~~~~~~~~~~
+
+The mutated write is the one of ``smoother_gain[1]``, the smoothing gain of
+TRP 0's ICI tap p, not of every tap. Clearing bit 3 moves the smoothed tap by
+``8 (xn - x) / 2^16``, which the side tap turns into about ``(xn - x) / (16
+x0)`` of its rounding step at a center tap of 1.0. In the cases of release 1.1
+the filtered side tap moves by a small part of ``x0`` between symbols, and the
+reference model with bit 3 cleared gives the same output in all ten of them.
+
+``band_edge`` now has a second slot of ten symbols in which TRP 0's channel
+has an ICI tap from the lower neighbour at 1.5 times its center tap, flipping
+its sign every symbol. The slot sets that tap's process and observation noise
+to 512 and 1,024, which brings its smoothing gain from 48,858 to 32,766 with
+bit 3 set in eight of the ten symbols. It also sets layer 0's amplitude to
+2,048 and spaces the symbols 2,300 cycles apart, so that a buffer is always
+free and the case still checks that ``in_ready`` stays high. The tones of the
+first slot are unchanged. In the reference model the output beats of two
+symbols change when the gain loses bit 3 (3,166 beats), and the new model test
+``smoothing_gain_bits`` holds the case to that. It fails on release 1.1's
+case. The release 1.1 mutant bench of ``signoff-f``, run on the new case,
+fails ``test=band_edge`` with mutant 27 (3,166 mismatched beats) and passes
+without it. ``mutants-12a`` then counts 27 of 30, mutant 27 caught by
+``test=band_edge``. The run takes 53,941 cycles, against 18,196, and the
+twelve runs 4.28 s of simulation together (``bench-12b``, against 3.94 s in
+``signoff-f``).
+
+Mutant 0, unreachable
+~~~~~~~~~~~~~~~~~~~~~
+
+A cluster sum loads its first term and adds at most seven more, since the
+length is clamped to 2 to 8 and the counter of remaining tones is three bits
+wide. Each term is a sum or difference of a tone's 16-bit parts, at most
+2^16 in magnitude, so a cluster sum stays within 2^19 and its adder never
+overflows. Only an overflow reaches ``limit``.
+
+``make cluster_limit_proof`` runs ``tests/mutants/prove_cluster_limit.py``.
+It writes a copy of ``rtl/cluster_correlator.sv`` with the term and cluster
+registers brought out to ports, and ``tests/mutants/cluster_limit_check.v``
+drives every input freely after a reset in the first cycle, with
+``scan_en`` low. It counts the terms held by each cluster sum and asserts,
+for all six sums, that a term is within 2^16, that a sum of n terms is within
+n 2^16, that no sum takes a ninth term, and that the adder does not overflow
+when the sum takes a term. The clock gates are the project's cell model, so
+SBY runs with ``multiclock on``, on ``abc pdr`` with ``aigsmt z3``. A copy
+with the clamp removed and the counter widened to four bits, so that a
+cluster can hold 15 tones, must fail.
+
+=======================  ========  ================================================
+Proof (``cluster-12a``)  Expected  Result
+=======================  ========  ================================================
+unit                     pass      PASS after 470 s
+unclamped copy           fail      FAIL after 18 s, a ninth term in step 29
+=======================  ========  ================================================
+
+The proof covers one correlator, whose two instances differ only in the
+layer that they take, so it covers the mutant's instance.
+
+Mutant 22, unreachable
+~~~~~~~~~~~~~~~~~~~~~~
+
+The range check matters only when a shifted product needs more than 38 bits.
+The table bounds each operation of the trackers and the deriver, with the
+reciprocal's mantissa at most 65,536 and ``2^e <= d < 2^(e+1)``.
+
+=================  =======================================================  =========
+Operation          Bound                                                    Magnitude
+=================  =======================================================  =========
+CPE observation    ``|A0| y / 2^(9+e) <= 2^25 2^16 / 2^9``                  < 2^32
+ICI observation    ``(2^33 + 2 2^23 1,792) 2^16 / 2^17``                    < 2^34.2
+Prediction         ``P + Q``                                                < 2^25
+Kalman gain        ``Pp y(d) / 2^e <= d y(d) / 2^e`` with ``d = Pp + R``    < 2^17
+Smoothing gain     ``P y(Pp) / 2^e`` with ``P <= Pp``                       < 2^17
+Update, smoothing  ``(|z - x| 2^16 + |x| 2^16) / 2^16``                     < 2^24.6
+Variance update    ``Pp (2^16 - K) / 2^16``                                 < 2^24
+Deriver products   ``2 2^46 / 2^16``                                        < 2^31
+Amplitude scale    ``A y / 2^8``                                            < 2^24
+Side ratio         ``|w| y / 2^e`` with ``|w| <= 2^15.5 (m + 1/2)^0.5``     < 2^32
+Center tap         ``g |x0| / 2^(e+6)`` with ``|x0| <= 2^8 (m + 1/2)^0.5``  < 2^26.5
+Side taps          ``2 2^17 2^11 / 2^17``                                   < 2^12
+=================  =======================================================  =========
+
+The largest is below 2^35, so the check never fires from the block's ports and
+no case can show the mutant. As a cross-check, a scratch monitor bound into
+the engine over the twelve bench runs (``range-12a``, not kept) found no
+shifted product out of range, and at most 29 bits in a saturating format (the
+saturation case) and 33 bits in the raw format of the lag sums. It guards the
+engine alone, whose unit test (``make engine_unit``) catches a copy without
+it. That test drives the engine's ports directly, so it cannot join the bench
+as an ``[[extra_bench]]``, which must be a bench of ``ussela_pnt``.
+
+Mutant 3, caught by an own monitor
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant enables buffer 2 of layer 1 in the cycles without a read while it
+is the drain buffer, and not in the cycles with one, so the buffer is read
+while idle, and in its drains one cycle earlier than the design reads it. The data reach the
+lanes unchanged, and no port shows a difference. The bench may not look
+inside ``dut``, and the command's set-aside rule did not decide this mutant,
+so it stays a survivor of the mutant check.
+
+``make buffer_monitor`` runs every bench run with
+``tests/buffers/buffer_monitor.sv`` bound into ``ussela_pnt``. It counts the
+reads and writes of every buffer and the output beats and symbols, and
+``tests/buffers/run_buffer_monitor.sh`` holds them to the access counts of the
+specification. In a run without a core reset and with ``out_ready`` high, each
+layer's reads must equal its output beats and its writes the words of its
+symbols. With output stalls the reads may exceed the beats by the cycles of
+``out_ready`` low. In every run at most one buffer of a layer may be read in a
+cycle, and runs with a core reset are held to that rule alone.
+
+=============================================  ==============  ===============================
+Run                                            Result          Runs that fail
+=============================================  ==============  ===============================
+``buffers-12a``, the design                    12 of 12 pass   none, 8 runs compared exactly
+``buffers-12b``, ``read_on_inverted.patch``    5 of 12 pass    early_late, reg_reset,
+                                                               saturation (9,263 reads for
+                                                               4,752 beats), zero_clusters,
+                                                               band_edge, malformed, no_noise
+=============================================  ==============  ===============================
+
+The workload never uses buffer 2, since the ingress takes the lowest free
+buffer and two are enough at its symbol rate.
+
+``make mutant_proof``, retired
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Its mutant (11 of the release 1.0 draw) is not drawn since release 1.1, and
+since the deriver shares the engine its miter left the engine's ports free and
+failed at once. To decide anything it would need the engine's whole protocol
+as assumptions (grants, one result per issue to the owner, latencies), and
+its deriver-only form had already run PDR to the 1,800 s limit undecided.
+No survivor of the present draw lies in the deriver, so the target, its
+script and its miter were removed. The cluster proof above took its place
+among the mutant proofs.
+
+Runs
+~~~~
+
+===============  =================================================  =====  =========================
+Run              Command                                            Wall   Outcome
+===============  =================================================  =====  =========================
+``bench-12a``    ``signoff run ... --only lock,design,bench -j 4``  40 s   PASS, 16 of 16 items
+``mutants-12a``  ``signoff run ... --only coverage,mutants -j 4``   216 s  PASS, 27 of 30, 20 of 20
+``bench-12b``    as ``bench-12a``, final model and cases            40 s   PASS, 16 of 16 items
+``mutants-12b``  as ``mutants-12a``, final model and cases          208 s  PASS, 27 of 30, 20 of 20
+``buffers-12a``  ``tests/buffers/run_buffer_monitor.sh``            111 s  12 of 12 pass
+``buffers-12b``  the same with ``read_on_inverted.patch``           119 s  7 of 12 fail, as planted
+``cluster-12a``  ``tests/mutants/prove_cluster_limit.py``           8 min  both verdicts as expected
+``range-12a``    scratch range monitor in the engine                2 min  no product out of range
+===============  =================================================  =====  =========================
+
+Every run used the working tree of commit eba6683 with the changes of this
+section, and every ``signoff run`` used ``signoff/ussela_pnt.toml`` with its
+own ``--out`` folder.
+
+The model tests pass (12 of 12), the engine unit test passes 1,840 of 1,840
+vectors, and the engine monitor passes all twelve runs, ``band_edge`` with 13
+passes of each client and a longest queue latency of 751 cycles.
+
+Not done
+~~~~~~~~
+
+- The mutant check still counts mutants 0, 3 and 22 as survivors. Mutants 0
+  and 22 are unreachable, and mutant 3 is caught only by the buffer monitor,
+  which is not part of the command.
+- The bounds of mutant 22 are derived by hand from the model's formulas and
+  the RTL's operations. No formal proof over the block was run.
+- The new ``band_edge`` was run on the release 1.1 netlists' gate-level
+  benches of ``signoff-f`` with one random start each (BENCH PASS, 33 s on
+  the final netlist), not by the gate-level check of the command.

@@ -184,6 +184,23 @@ def test_slot_boundary_settings():
     check(counts == [132] * 4 + [240] * 5, f"layer 0 tone counts {counts}")
 
 
+class SmoothingGainBitCleared(model.Tracker):
+    """TRP 0's smoothing gain of tap p with bit 3 cleared"""
+
+    def smoothing_gain(self, tap, p, pp):
+        gain = super().smoothing_gain(tap, p, pp)
+        return gain & ~8 if self.trp == 0 and tap == 1 else gain
+
+
+def test_smoothing_gain_bits():
+    case, result = run_case(generate_cases.band_edge_case)
+    changed = model.run(case.beats, case.records, tracker=SmoothingGainBitCleared)
+    differing = sum(a != b for a, b in zip(result.output, changed.output))
+    check(len(changed.output) == len(result.output), "output beat counts differ")
+    check(differing > 0, "band_edge shows no change of bit 3 of TRP 0's smoothing gain of tap p")
+    return f"{differing} output beats of band_edge change"
+
+
 def test_case_files_read_back():
     for name in ("no_noise", "malformed"):
         folder = os.path.join(generate_cases.CASES_FOLDER, name)
@@ -223,6 +240,7 @@ TESTS = [
     test_malformed_outcomes,
     test_restart_without_observation,
     test_slot_boundary_settings,
+    test_smoothing_gain_bits,
     test_case_files_read_back,
     test_cases_up_to_date,
 ]
