@@ -343,3 +343,144 @@ pass, and the widths of every operand on the engine.
      - Engine monitor (one push for the symbol, seen in
        ``resets_together``; a copy of the design that also delivered a
        smoothed set failed that run)
+
+Spare cells of release 1.2
+--------------------------
+
+Release 1.2 adds spare cells for metal-only fixes and a metal-only ECO stage
+(specification, section Spare cells and ECOs). The plan for the spares and
+the ECO stage was read against the requirements, the flow's stages and the
+sign-off command's help before the specification took it in, and three
+cases failed. The specification carries their fixes. The runs that cover
+them are those of the release 1.2 build and of its ECO trial.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A spare flop with its clock tied stops the flow. The flow's
+       constraint check runs in every stage from the floorplan to global
+       route and stops on any register clock pin that no clock reaches.
+     - High
+     - Spare flops are ungated sinks of the core_clk tree like any other
+       register, and the flow's check stays as it is.
+     - Every stage's constraint check on the build with spares, and the
+       clock report's skew with the spare flops among the sinks
+   * - P2
+     - Spare flops outside the chains break scan. The floorplan and scan
+       check finds a scan flop on no chain, the shift simulation's chain
+       count is wrong, and a spare flop that an ECO uses becomes a register
+       without scan access.
+     - High
+     - Spare flops are scan flops with their data input tied, stitched into
+       the eight balanced chains, so that using one changes only its data
+       input.
+     - The floorplan and scan check, and the shift simulation through every
+       chain on the hand-off netlist
+   * - P3
+     - The ECO's frozen exception can match nothing. A spare used in place
+       keeps its cell and its location, so neither the base layers nor the
+       placement report it, and an exception that matches no change fails
+       the frozen check.
+     - Medium
+     - The ECO's frozen table keeps ``logic`` as well for a change that
+       keeps it, and excepts only changes that a kept item reports, each
+       with a reason.
+     - The frozen check of the release 1.2 ECO trial
+
+A fresh review of the changed specification, against the requirements alone
+and with concrete cases worked through it, gave the findings that follow.
+Figures of the wire model are those of run ``wire-12b``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - Half the margin (26.5 ps) did not cover the stated 16 um reach on the
+       worse output edge. The OA21x2 reaches 15.0 um, the BUFx2 15.2, the
+       AO22x2 15.7 and the XOR2x2 15.8, and the OA21x2 costs 28.2 ps at
+       16 um.
+     - Medium
+     - Reach 15 um and grid radius 13 um.
+     - The spare check's worst distance per region on the final database,
+       held to 15 um (trial ``spare-d`` at placement: 14.1 um at most)
+   * - Q2
+     - A spare's own delay was left to the rest of the margin, but it
+       reaches 31.2 ps with the derate (XOR2x2, falling) and 27.6 ps
+       (AO21x2), and gates in series had no budget.
+     - Medium
+     - The specification gives each kind's inserted delay at d = 0 and at
+       the reach. A fix needs slack for its detour plus the own delays of
+       its gates in series, and the reach bounds only the detour.
+     - The inserted delay table (``wire-12b``), and the ECO trial's setup
+       slack before and after on its path at SS
+   * - Q3
+     - The spare flop was an SDFHx1, missing from the reach table. Its QN
+       costs up to 29.2 ps one way over 16 um.
+     - Medium
+     - The spare flop is an SDFHx2, in the reach table at 23.7 um one way.
+     - ``wire-12b``, and the spare check, which fails on a resized spare
+   * - Q4
+     - A spare check that compared nets exactly would fail every spare flop:
+       CLK moves to a leaf net, SE to a buffered scan enable and SI behind
+       hold buffers.
+     - Medium
+     - The check traces CLK to ``core_clk`` through the tree's cells, SE to
+       ``scan_en`` through buffers, and SI and QN along the chain list
+       through buffers and delay cells. D and combinational inputs must be
+       on the tie net exactly.
+     - The spare check on the release 1.2 build, and its planted faults
+       ``spare_moved`` and ``spare_input_used``
+   * - Q5
+     - Flops moved out of the grid's box between the scan stage's placement
+       and the final one, and clusters beside a macro halo landed far from
+       their grid point.
+     - Low
+     - The scan stage places with the placement stage's density (0.55) and
+       routability setting. A cluster takes the rows nearest its grid point
+       by the distance to each row segment.
+     - The spare check's worst distances per region on the final database
+       (``spare-d`` at placement: west 14.1, corner 13.0, band 13.5 um,
+       channels 31.9 um and not held)
+   * - Q6
+     - The ECO script was said to rewire spare and tie cells only, but a fix
+       also moves load pins onto a spare's output. The trial keeps the
+       logic, so it tries no spare flop, constant one or RTL patch.
+     - Low
+     - The specification says that the script changes spare and tie pins
+       and moves existing load pins onto a spare's output, and nothing else.
+     - The ECO trial for the rewiring. A functional trial waits for the
+       release that makes a functional change, since release 1.2 keeps the
+       function.
+   * - Q7
+     - No hold rule for a fix. A spare flop is ungated while its neighbours
+       sit under leaf gates, so skew up to the limit could break hold on a
+       new path at FF.
+     - Low
+     - A fix is timed for hold at FF on its touched endpoints, with a spare
+       buffer or the cluster's inverters as delay where needed.
+     - The ECO trial's hold report at FF on its touched endpoints
+   * - Q8
+     - Too few cells per cluster was blamed on the sticky bit's seven cells.
+       The corner reaches east to the first south buffer, so it holds part
+       of the channel in front of it (x 67.02 to 79.02 um, y 43.1 to
+       85.1 um), against the statement that channels get no cluster.
+     - Low
+     - The specification gives the reason (a spare of every kind takes 13
+       cells) and states that corner clusters can sit in that part of the
+       channel, where the flow places logic and flops too. The buffer's
+       pins are on M4, while the spares use M1 and M2.
+     - ``spare-d`` (three of the eight corner clusters there), and the spare
+       check's pin access on the routed release 1.2 build

@@ -111,7 +111,10 @@ throughout, in the model and in the RTL.
 
 Every narrowing is ``sat(rnd(...))`` or ``usat(rnd(...))`` to its output
 width, in that order. Complex products are formed exactly, with
-``(a + jb)(c + jd) = (ac - bd) + j(ad + bc)``, before any rounding.
+``(a + jb)(c + jd) = (ac - bd) + j(ad + bc)``, before any rounding. No value
+that the trackers or the deriver narrow needs more than 35 bits after its
+shift (the largest is the ICI observation), so the engine's 38-bit shifter
+saturates each of them exactly.
 
 Tones
 ~~~~~
@@ -182,9 +185,10 @@ component is one 26-bit register. On the first tone of a cluster it loads the
 term, and on every later tone of the cluster it takes ``sat(acc + term, 26)``.
 In the cycle after a cluster's last tone the cluster sum is added into the
 per-symbol total as ``total = sat(total + acc, 26)``. Totals start at zero
-for each symbol. Saturation of the cluster level cannot occur with legal
-lengths, but it is built and stated so that the loop is exactly the one that
-closes in one cycle.
+for each symbol. Saturation of the cluster level cannot occur, because a
+cluster sum holds at most eight terms of at most 2^16 each and so stays within
+2^19. It is built and stated so that the loop is exactly the one that closes
+in one cycle.
 
 Per symbol and layer the correlator also counts ``N0``, the number of
 in-cluster tones (11 bits), and ``N1``, the number of in-cluster tones whose
@@ -370,6 +374,15 @@ When the equalizer has read the last word of a buffer it frees it. When no
 buffer is free, the ingress holds the symbol's first tone in its skid buffer
 and ``in_ready`` falls, so nothing is lost.
 
+A buffer's chip enable is high only in a cycle that writes a word of the
+symbol being received into it, or that reads the word holding the next tone
+that the equalizer captures from it. An idle buffer is never enabled, and at
+most one buffer of a layer is read in a cycle. With ``out_ready`` high each
+tone's word is read once, so a symbol of n tones costs n reads and
+ceil(n/8) writes of its buffer (1,584 and 198 for a full symbol). While
+``out_ready`` is low the pending read is issued again, which adds at most one
+read per cycle.
+
 The tag holds the buffer number, the flags slot first, burst end and restart,
 the symbol number in its slot (0 to 15, counting from the slot's first symbol
 and wrapping), the 16-bit slot count and the index of the symbol's last tone.
@@ -424,7 +437,9 @@ are asserted after ``test_mode`` falls, before functional use. Clock gates
 are ASAP7 ICG cells whose test enable is ``scan_en``. Full scan uses SDFH
 flops with inverted chains, stitched into eight chains balanced to within one
 flop. A lockup latch sits where a chain passes between the core_clk tree and
-the muxed tree, and no chain ends on a synchronizer's first stage.
+the muxed tree, and no chain ends on a synchronizer's first stage. From
+release 1.2 the spare flops (section Spare cells and ECOs) are stitched into
+the chains like any other flop.
 
 Lane count and size
 -------------------
@@ -444,7 +459,9 @@ shares one arithmetic engine among the three, and the units now take the
 figures below (run ``hier-1.1`` for the hierarchical count, ``place-1.1b``
 for the flat netlist). The routed release build of release 1.1
 (``release-d``) holds 66,410 placed cells, six of them the ECO stage's hold
-buffers at the scan inputs.
+buffers at the scan inputs. Release 1.2 adds 1,261 spare cells (section Spare
+cells and ECOs) and plans about 67,700 placed cells until its own build gives
+the figure.
 
 ====================  ========  ==================  ===================
 Unit                  Planned   Release 1.0, flat   Release 1.1, flat
@@ -501,13 +518,20 @@ The register port lies on the south edge of the west region, the test port on
 the north edge of the west region, and ``core_clk`` and ``core_rst_n`` at the
 southwest corner.
 
+Release 1.2 keeps this floorplan, its outline, macro places and pins. The
+floorplan stage sizes the core before the spare cells exist, and the spares'
+clusters take free sites in the west, the tap store's corner and the middle
+band (section Spare cells and ECOs).
+
 Clock tree
 ----------
 
 ``core_clk`` enters at the southwest corner and must reach the lanes and the
 buffer clock pins in the east within 350 ps at the slow corner, with at most
 80 ps of skew over every sink, SRAM clock pins included. The tree is planned
-stage by stage at the slow corner.
+stage by stage at the slow corner. From release 1.2 the spare flops are
+ungated sinks of the tree and count in the insertion and the skew like every
+other register.
 
 The skew limit is judged on the spread of ``core_clk`` arrivals over every
 sink, without derates, at SS, TT and FF in both modes, as the project's
@@ -641,11 +665,369 @@ and M9 0.114 um, which the kit's rules and the GDS need.
 Threshold flavours
 ------------------
 
-LVT gives the flops and all logic that synthesis maps. SLVT is read by the
-placement and repair stages but kept out of repair, and the placed block has
-none. The clock tree's buffers are SLVT, because with LVT buffers the tree
+LVT gives the flops, all logic that synthesis maps and the spare cells.
+SLVT is read by the placement and repair stages but kept out of repair, and
+the placed block has none. The clock tree's buffers are SLVT, because with LVT buffers the tree
 came out about 45 ps slower at the slow corner, over the insertion cap. The flow reports the SLVT share after every stage that
 sizes cells and fails a stage above 28%.
+
+Spare cells and ECOs
+--------------------
+
+From release 1.2 the block carries spare cells, so that a late fix can be made
+in the metal layers alone, with the base layers of the released block
+unchanged. The spares are not part of the function. The flow adds them after
+synthesis, and the RTL, the testbench, coverage and the mutants never see
+them. A fix that uses them is first made and tested in the RTL and the bench
+like any other change.
+
+Cluster contents
+~~~~~~~~~~~~~~~~
+
+The fixes we expect in this block are small changes of control: a term in a
+state machine or a handshake, a register field or a status bit with its set
+and clear terms and its bit of the read multiplexer, or a datapath bit that
+must be inverted or gated. Each takes a few two- and three-input gates,
+often an AND-OR or OR-AND, sometimes an XOR, and a flop for a new register
+bit. The spares therefore come in identical clusters of 13 LVT cells, whose
+names carry the suffix ``_ASAP7_75t_L``.
+
+======  =========  =====  ====================================================
+Kind    Cell       Count  Typical use
+======  =========  =====  ====================================================
+inv     INVx2      2      Inverting a term, a reset or a flop's output, or a
+                          constant one from the tie net
+buf     BUFx2      1      Driving a long or heavily loaded net, or delay for
+                          hold
+nand2   NAND2x2    1      A two-input term, such as a reset and a set term
+nor2    NOR2x2     1      A two-input term of active-low signals
+nand3   NAND3x2    1      A three-input term, such as a write strobe, an
+                          address decode and a data bit
+nor3    NOR3x2     1      A three-input term or an address decode
+ao21    AO21x2     1      Set and hold of a sticky bit, or one more product
+                          into a term
+ao22    AO22x2     1      A bit of a read or load multiplexer
+oa21    OA21x2     1      An enable gated by one of two conditions
+xor2    XOR2x2     1      Inverting a datapath bit under control
+flop    SDFHx2     1      A new register bit or pipeline stage
+tielo   TIELOx1    1      Holds every spare input of the cluster low
+======  =========  =====  ====================================================
+
+Every gate is the kit's x2 drive of its function, and the flop is the x2 scan
+flop. A fix that uses a spare runs its signal out to the spare and back, and
+the spare drives the way back, so its drive decides how far a spare may lie
+from the logic that it changes (section Cluster pitch below). In the wire
+model of run ``wire-12b`` the x2 gates cost 1.39 to 1.61 ps per um of that
+distance on the path's worst slack at the slow corner. The first version of
+the model (run ``wire-12a``) gave 1.75 to 2.13 ps/um for the x1 NAND, NOR,
+AND-OR and XOR gates, which within the same budget reach only 12 to 16 um. In
+``wire-12b`` the SDFHx1 that every register of the block uses reaches 14.1 um
+from its output, against 23.7 um for the SDFHx2. A cluster has no TIEHI. A fix
+that needs a constant one takes it from one of the inverters, with the
+inverter's input left on the tie net.
+
+As an example, take a fix that adds a sticky status bit in bit 6 of STATUS. It
+records an event, clears when the host writes 1 to it unless a new event comes
+in the same cycle, and is cleared by a core reset, like the other sticky bits
+(interface specification, section Registers). Its next state is
+
+``!reset & (event | (bit & !(status_write & wdata[6])))``,
+
+where ``status_write`` is the write strobe of STATUS. Since the spare flop has
+only an inverted output, it stores the complement of the next state, and its
+QN is the bit itself. The register file's synchronous reset is active high.
+
+=====================  ===================  ======================================================
+Term                   Spares               Connections
+=====================  ===================  ======================================================
+Clear                  NAND3x2              The write strobe, the STATUS address decode and write
+                                            data bit 6, giving ``clear_n``
+Set and hold           AO21x2               ``(QN & clear_n) | event``
+Reset                  INVx2, NAND2x2       The inverted synchronous reset and the AO21's output,
+                                            into D
+Register               SDFHx2               D as above. Its clock, scan enable and place in its
+                                            chain stay as they are
+Read multiplexer bit   AO22x2, INVx2        ``(STATUS selected & QN) | (present bit 6 & 1)``, the
+                                            constant one from the second inverter, cut into the
+                                            net of bit 6 ahead of the read data register
+=====================  ===================  ======================================================
+
+The fix takes seven cells of one cluster: the flop, both inverters, the
+NAND2, the NAND3, the AO21 and the AO22. The buffer, the NOR2, the NOR3, the
+OA21 and the XOR2 remain for a second, smaller fix such as a gated enable.
+Where synthesis has left no single net that decodes the STATUS address, the
+NOR3 can rebuild it from the nets of the address decode. A decode that needs
+more gates, or a second fix that needs a kind which the first one used, takes
+its cell from a neighbouring cluster. The nearest other cluster lies within
+about 28 um of a register, and a detour of that length costs up to 49 ps at
+the slow corner on top of the gate's own delay (``wire-12b``), so the path
+that it joins needs that much more setup slack.
+
+A new register field bit takes a flop, the AO22 as its load multiplexer, the
+two inverters (one for the write enable, one for the multiplexer's output
+into D) and the AO21 into its read multiplexer bit. A term added to a state
+transition or a ready signal takes a NAND2 or NOR2 with an inverter, or the
+OA21. A datapath bit is inverted by an inverter or, under control, by the
+XOR2.
+
+The spare flops are core_clk registers. A fix in the register port's front end
+on reg_clk can use only the combinational spares, because no spare flop is on
+reg_clk.
+
+Cluster pitch
+~~~~~~~~~~~~~
+
+A fix that uses a spare makes a detour. Its signal runs from the logic that it
+changes to the spare and back, which adds about twice the distance d from that
+logic to the spare as new wire. We measure d as the Manhattan distance from
+the centre of the register that the fix changes to the centre of the spare,
+since the fix's logic lies beside that register. An ECO routes this wire on
+M2 to M4, to which the kit's layer RC, as the flow reads it, gives 20 to 46
+ohm/um and 0.154 to 0.189 fF/um (34.3 ohm/um and 0.176 fF/um on average).
+
+We timed a wire model in OpenSTA with the SS Liberty (run ``wire-12b``). A
+BUFx2 with 20 ps of input slew drives d um of wire into the spare, which
+drives d um back into a BUFx2, each wire cut into 1 um sections of the
+average RC, for d of 0, 5, 10, 13, 15, 16, 20, 30 and 40 um. The spare flop
+is timed from its clock, with its QN driving d um into a BUFx2, one way,
+since a fix's signal leaves the flop on a path of its own. The table gives
+the loss of the path's worst slack per um of d between 0 and 30 um, which
+leaves the spare's own delay out, and the largest d whose loss, with the 5%
+derate of sign-off, stays within 26.5 ps. The rising and the falling output
+start from different slacks, so the table also gives each edge alone and the
+largest d of the worse edge.
+
+================  ===========  ====================  ===================
+Spare             Per um of d  Per um of d, rising   Largest d within
+                  (ps)         / falling output      26.5 ps, path /
+                               alone (ps)            worse edge (um)
+================  ===========  ====================  ===================
+OA21x2            1.39         1.67 / 1.39           18.1 / 15.0
+AO22x2            1.41         1.59 / 1.41           17.8 / 15.7
+BUFx2             1.44         1.65 / 1.44           17.6 / 15.2
+AO21x2            1.46         1.57 / 1.46           17.3 / 15.9
+XOR2x2            1.49         1.58 / 1.49           17.0 / 15.8
+NAND3x2           1.53         1.53 / 1.44           16.8 / 16.8
+NAND2x2           1.57         1.57 / 1.37           16.4 / 16.4
+INVx2             1.58         1.57 / 1.58           16.6 / 16.2
+NOR3x2            1.58         1.46 / 1.58           16.8 / 16.8
+NOR2x2            1.61         1.44 / 1.61           16.2 / 16.2
+SDFHx2, one way   1.04         1.01 / 1.04           23.7 / 23.7
+================  ===========  ====================  ===================
+
+A fix must keep the setup slack positive. On the block's worst path, +52.9 ps
+at SS in release 1.1 (``release-d``), we give half of the margin, 26.5 ps, to
+the detour. Taken edge by edge, every x2 gate reaches at least 15.0 um within
+that budget, the rising output of the OA21x2 being the shortest, so the spare
+reach is 15 um. At 15 um the detour costs at most 26.5 ps with the derate
+(OA21x2, rising), and the spare flop's one-way wire 17.7 ps.
+
+The reach bounds the detour only. Every spare that a fix puts into a path
+also adds its own delay, which the next table gives from the same model with
+the derate. Each figure is the delay that the spare and its two wires add to
+a path, against the same input transition passing from the driving BUFx2
+straight into the receiving one, with the spare's other inputs at their
+non-controlling values. The figures at d = 0 are the spare's own delay, and
+what the figures at 15 um add to them is the detour.
+
+=======  ============================  ============================
+Spare    Inserted at d = 0, rising /   Inserted at 15 um, rising /
+         falling output (ps)           falling output (ps)
+=======  ============================  ============================
+INVx2    3.6 / 12.0                    28.1 / 35.7
+BUFx2    18.4 / 20.7                   44.5 / 43.3
+NAND2x2  13.3 / 16.7                   37.4 / 37.2
+NOR2x2   10.1 / 20.6                   32.3 / 45.0
+NAND3x2  17.7 / 20.9                   41.2 / 42.6
+NOR3x2   14.2 / 25.2                   36.7 / 48.7
+AO21x2   21.4 / 27.6                   46.4 / 50.6
+AO22x2   23.6 / 24.4                   48.9 / 46.7
+OA21x2   22.8 / 26.8                   49.3 / 48.8
+XOR2x2   25.1 / 31.2                   50.2 / 54.6
+=======  ============================  ============================
+
+The setup slack that a fix needs on a path is therefore its detour plus the
+sum of the own delays of the gates that it puts in series there. A fix with
+gates in series needs a path with correspondingly more slack. The sticky bit
+above, for example, puts the NAND3, the AO21 and the NAND2 in series ahead of
+the flop's D, up to 65 ps at d = 0, so with the detour at the reach its paths
+into the flop take about 92 ps more than a direct connection of the same nets.
+
+A cluster holds every kind, so a register within the reach of its nearest
+cluster has a spare of every kind within reach. The clusters sit on a grid of
+radius 13 um, the reach less 2 um, because a cluster's cells lie within about
+1.5 um of its grid point and the flops move a little between the scan
+stage's placement and the final one (see below). The grid's points form a
+diamond lattice, (x0 + 13 i, y0 + 13 j) um with i + j even, in which every
+point of the plane lies within 13 um (Manhattan) of a grid point and the
+nearest other grid point lies within 26 um.
+
+Count and regions
+~~~~~~~~~~~~~~~~~
+
+A fix in this block mostly changes or adds a register and its terms, so the
+clusters cover the standard-cell regions where the flops lie. The scan stage
+finds the regions from the core and the macros.
+
+- The west runs from the core's west edge to the tap store's east edge
+  (x < 67.02 um in release 1.1), over the full height less the corner. It
+  holds the ingress, the correlators, the engine, the trackers, the deriver
+  and the register file. It is laid out as two rectangles. The south one
+  reaches east to the tap store's west edge (50.3 um) and up to the top of
+  the south buffer row (85.1 um), and the north one covers the rest above
+  85.1 um.
+- The corner lies above the tap store. It runs from the tap store's west
+  edge (50.3 um) to the first south buffer's west edge (79.02 um), and from
+  the tap store's top (43.1 um) to the top of the south buffer row (85.1 um).
+- The middle band runs from x = 67.02 um to the core's east edge, between
+  the top of the south row and the bottom of the north row (85.1 um to
+  148.15 um). It holds the writers, the lane and the egress.
+
+The corner therefore holds the part of the channel in front of the first
+south buffer that lies above the tap store (x 67.02 to 79.02 um, y 43.1 to
+85.1 um). The flow places logic and flops there as well, so a corner cluster
+can sit there too (three of the eight corner clusters in trial ``spare-d``).
+The buffer's pins are on M4, while the spares use M1 and M2. The other
+channels, between the macro columns and in front of them, are at most 12 um
+wide and get no cluster. Their flops use the clusters of the band and the
+west, and the spare check reports their distances without holding them to
+the reach.
+
+In each rectangle the grid spans the box of the rectangle's flops at the scan
+stage's global placement, because global placement leaves parts of the
+regions empty, such as the top of the west. Lattice points outside the box
+are pulled onto its edge, which only brings them nearer every point inside
+it, and points whose diamond misses the box are dropped. The offset (x0, y0)
+is tried in steps of one eighth of the radius over one period of the lattice,
+16 steps across and 8 up, and the offset with the fewest points is kept.
+
+The number of clusters therefore follows from the reach and the area that the
+flops span. The table gives the trial ``spare-d`` on release 1.1's netlist at
+the scan stage, with the flops counted by their centres. Release 1.1 holds
+9,505 flops and one lockup latch. The flow counts again in every build, so a
+build can differ from this table.
+
+================  ============  =====  ========  =====
+Region            Span of its   Flops  Clusters  Cells
+                  flops (um)
+================  ============  =====  ========  =====
+West, south part  45.9 x 83.4   2,593  20        260
+West, north part  65.2 x 106.4  3,164  33        429
+West, both parts                5,757  53        689
+Corner            27.0 x 41.9   635    8         104
+Middle band       134.7 x 61.6  2,796  36        468
+Channels                        317    0         0
+Total                           9,505  97        1,261
+================  ============  =====  ========  =====
+
+The 1,261 spare cells, 97 of them flops and 97 tie cells, are 1.9% of
+release 1.1's 66,410 placed cells, against the 1% first planned. At this
+reach, 1% of the placed cells would give each of the 97 clusters about 7
+cells, fewer than the 13 that a cluster needs to hold a spare of every kind
+(eleven gates of ten kinds, a flop and a tie cell). The band's flops are
+spread thinner than the west's (about 0.34 flops per um2 of their span
+against 0.46 to 0.68), so the band gets a cluster for every 78 flops and the
+west one for every 109.
+
+Placement and protection
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scan stage places the spares right after its global placement, which
+gives every flop a location, and before it orders and stitches the chains.
+This comes after the floorplan stage's pass that removes unloaded cells,
+which would remove every spare. The scan stage's global placement uses the
+placement stage's target density (0.55) and routability setting, so the
+flops spread there as they will at placement. Each cluster is packed into
+four rows, taken nearest first by the distance from its grid point to each
+row segment, on free sites clear of the taps and the macros, in the row's
+orientation, and its cells are fixed. Rows beside a macro are cut by its
+halo, so a cluster beside a halo takes the nearest rows inward of it and
+moves off its grid point by the least amount. The placement stage then
+places the logic around them, and fill and the router work around them like
+any fixed cell. In trial ``spare-d``, taken through placement, every flop of
+the three regions lay within 14.1 um of a spare of each kind (west 14.1 um,
+corner 13.0 um, band 13.5 um), and the channels' flops within 31.9 um.
+
+Every spare is named ``spare_<region>_<NN>_<kind>_<k>``, with the region
+``west``, ``corner`` or ``band``, the cluster's two-digit number in its
+region and the kind from the table above, for example
+``spare_band_04_nand2_0`` or ``spare_west_17_flop_0``. The cluster's tie net
+is ``spare_<region>_<NN>_tie``.
+
+==================  ==================================================  ================================
+Spare               Inputs                                              Output
+==================  ==================================================  ================================
+Combinational       Every input on the cluster's tie net                Open
+TIELO               None                                                The cluster's tie net
+Flop                D on the tie net, CLK on the core_clk tree, SE on   QN to the next flop of its chain
+                    ``scan_en`` or a buffer of it, SI from its chain
+==================  ==================================================  ================================
+
+The spare flops are ungated sinks of the core_clk tree like any other
+register. The tree builder balances them, and the flow's constraint check
+finds no register without a clock. A flop with a tied clock would stop that
+check in every stage. They are scan flops in the eight balanced chains, where
+the floorplan and scan check, the shift simulation and the chain table of the
+integration notes count them like any other flop. A fix that uses one changes
+only its D and adds loads to its QN. With one spare flop in each of the 97
+clusters the chains hold 1,201 flops (two chains) and 1,200 flops (six
+chains) in ``spare-d``.
+
+The combinational and tie spares and every tie net are dont_touch from
+their creation, so repair never resizes, buffers or uses them. The spare
+flops are not dont_touch, because the tree builder stops on a dont_touch sink
+and hold repair cannot buffer the scan input of a dont_touch flop (the clock
+tree stage of trial ``spare-b`` stopped there with RSZ-3009). Like every flop
+they are kept from resizing by the flow's list of unused cells, which holds
+every scan flop (``SDF*``), and like every spare they are fixed, so no stage
+moves them. With the flops left free, trial ``spare-c`` went through the
+clock tree stage at +70.9 ps of setup at SS and +8.1 ps of hold at FF after
+repair. The spare check of every build confirms that no spare was resized,
+moved or reconnected.
+
+Where a check of the sign-off command reports a spare, the sign-off
+configuration lists it by name with its reason, and the sign-off report
+gives the list. The spares add 1,261 placed cells and 193.8 um2 of cells
+(0.4% of the core). At the placement of ``spare-d`` the block held 68,217
+cells, taps and macros, against 66,948 at release 1.1's placement, about
+1,270 more. Release 1.2 therefore plans about 67,700 placed cells and a
+routed utilization of about 58.6% against release 1.1's 58.2%. These figures
+are planned until the release 1.2 build.
+
+Metal-only ECOs
+~~~~~~~~~~~~~~~
+
+A metal-only ECO starts from the signed-off database and leaves the
+release's RTL and flow scripts as they are, so that make still rebuilds that
+database. The fix is made in the RTL and the bench as a patch that make
+applies to a copy. The ECO script then takes a list of connections and
+routes the touched nets incrementally. It changes the pins of spare and tie
+cells and moves existing load pins onto a spare's output, and nothing else.
+A spare's inputs leave its tie net for the fix's nets, and its output drives
+the loads that the fix moves onto it. An inverter used for a constant one
+keeps its input on the tie net. Nothing is placed, moved, resized or
+removed.
+
+A fix is timed for hold at FF on every endpoint that it touches. A spare flop
+is an ungated sink, while its neighbours sit under leaf clock gates, so a
+short new path between them can meet clock skew up to the specification's
+limit. Where a touched endpoint lacks hold, a spare buffer or the cluster's
+inverters go into the path as delay.
+
+The ECO has its own sign-off configuration with the same limits and a
+frozen table whose start is the signed-off database. The table keeps the
+base layers, the placement, the pins and the outline, and excepts only a
+change that one of these kept items reports, each with its reason. A spare
+used in place keeps its cell and its location, so neither the base layers
+nor the placement report it, and an exception written for it would match
+nothing and fail the frozen check. A change that keeps the logic, such as a
+spare buffer put into one net, keeps ``logic`` as well. Release 1.2 tries the
+stage once, on a copy of its own build, with such a buffer in a long net of
+the worst setup path. That trial keeps the logic, so it uses no spare flop,
+no constant one and no RTL patch. A functional trial, such as the STATUS bit
+above through its patch and the equivalence check, is left to the release
+that makes a functional change, because release 1.2 keeps the function of
+release 1.1.
 
 Verification
 ------------
@@ -661,6 +1043,23 @@ the first slot's half while that slot fills, and prints
 ``FIGURE ingress_stall_cycles`` and ``FIGURE drain_cycles``. The other runs
 are listed in the design review record.
 
+The spare cells are checked on the layout alone. The project's spare check
+gives, for each region, the count of every kind and the distance from every
+flop to the nearest spare of each kind (worst and mean). It compares the
+final database with the scan stage's database and with the clusters of
+section Spare cells and ECOs. It fails when a spare is missing, moved or
+resized, when D or a combinational input of a spare is on any net but its
+cluster's tie net, and when a flop of the west, the corner or the band lies
+farther than the reach of 15 um from a spare of any kind. The flow moves a
+spare flop's other pins to new nets (CLK to a leaf net of the tree, SE to a
+buffered scan enable, SI behind hold buffers), so the check traces them
+instead. CLK must lead back to the ``core_clk`` port through the tree's
+cells, SE back to ``scan_en`` through buffers, and SI and QN to the flop's
+neighbours in the chain list through buffers and delay cells. The planted
+faults ``spare_moved`` and ``spare_input_used`` must make it fail. The
+floorplan and scan check and the shift simulation count the spare flops in
+the chains, and the clock report counts them among the sinks.
+
 RTL freeze
 ----------
 
@@ -675,4 +1074,5 @@ Normal operation), with every format and the model unchanged. The RTL of
 release 1.1 is frozen at commit 40e2fe1, the last change to ``rtl/`` before
 its first build from an empty folder, ``release-c``. From then on an RTL change needs a reason
 from a report, a review finding or a failing test, and its commit message
-gives that reason.
+gives that reason. Release 1.2 adds spare cells to the layout alone and keeps
+the RTL of release 1.1.
