@@ -346,6 +346,7 @@ signoff: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds $(HANDOFF_VIEWS)
 	$(MAKE) --no-print-directory pair_skew || status=1; \
 	$(MAKE) --no-print-directory slvt_share SLVT_CHECK_ODB=$(FLOW_DIR)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check_floorplan CHECK_ODB=$(FLOW_DIR)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory spare_check || status=1; \
 	bash scripts/scan_shift.sh $(HANDOFF_DIR)/ussela_pnt.v || status=1; \
 	bash scripts/four_state.sh || status=1; \
 	$(MAKE) --no-print-directory readback || status=1; \
@@ -368,6 +369,16 @@ check_floorplan: $(CHECK_ODB)
 	|| (grep -E "FAIL|Error" $(FLOW_LOGS)/check_floorplan.log; exit 1)
 	@tail -1 $(FLOW_LOGS)/check_floorplan.log
 
+# Spare cells of SPARE_ODB against the scan stage's database that made them
+SPARE_ODB ?= $(FLOW_DIR)/6_final.odb
+.PHONY: spare_check
+spare_check: $(SPARE_ODB) $(FLOW_DIR)/4_scan.odb
+	@mkdir -p $(FLOW_LOGS) $(FLOW_DIR)/reports
+	@rm -f $(FLOW_DIR)/reports/spare_check.txt; \
+	SPARE_ODB=$(SPARE_ODB) SPARE_REFERENCE=$(FLOW_DIR)/4_scan.odb SPARE_REPORT=$(FLOW_DIR)/reports/spare_check.txt \
+	$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) scripts/spare_check.tcl > $(FLOW_LOGS)/spare_check.log 2>&1; \
+	status=$$?; cat $(FLOW_DIR)/reports/spare_check.txt 2>/dev/null || tail -5 $(FLOW_LOGS)/spare_check.log; exit $$status
+
 SLVT_CHECK_ODB ?= $(FLOW_DIR)/placed.odb
 slvt_share: $(SLVT_CHECK_ODB)
 	@mkdir -p $(FLOW_LOGS)
@@ -376,5 +387,47 @@ slvt_share: $(SLVT_CHECK_ODB)
 
 # What CI runs at every landing
 flow_ci: place check_floorplan placed_report
+
+# Metal-only ECO
+# A copy of a signed-off build (ECO_FROM) takes the spare and tie rewiring of
+# the connection list ECO_CHANGES, its timing before and after, its GDS and
+# the ECO's own sign-off. The build itself is left alone, so that make still
+# rebuilds the frozen design. ECO_SIGNOFF_FLAGS may narrow the run, but
+# never takes --record, which belongs to the block's own sign-off.
+ECO_FROM ?= $(FLOW_DIR)
+ECO_DIR ?= build/eco
+ECO_CONFIG ?= eco/ussela_pnt.toml
+ECO_SIGNOFF_FLAGS ?=
+ECO_FLOW = $(ECO_DIR)/flow
+run_eco = FLOW_DIR=$(ECO_FLOW) FLOW_THREADS=$(THREADS) ECO_CHANGES=$(ECO_FLOW)/changes.txt $(1) QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/$(2).tcl > $(ECO_FLOW)/logs/$(3).log 2>&1 \
+	|| { tail -20 $(ECO_FLOW)/logs/$(3).log; exit 1; }
+
+.PHONY: metal_eco metal_eco_trial
+metal_eco:
+	@test -f "$(ECO_CHANGES)" || { echo "ECO_CHANGES names no connection list"; exit 1; }
+	@test "$(abspath $(ECO_FLOW))" != "$(abspath $(ECO_FROM))" -a "$(abspath $(ECO_FLOW))" != "$(abspath $(FLOW_DIR))" \
+		|| { echo "ECO_DIR must not hold the build itself"; exit 1; }
+	rm -rf $(ECO_FLOW)
+	mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
+	cp $(ECO_FROM)/6_final.odb $(ECO_FLOW)/start.odb
+	cp $(ECO_FROM)/6_final.spef $(ECO_FLOW)/start.spef
+	cp $(ECO_FROM)/1_synth.v $(ECO_FLOW)/1_synth.v
+	cp $(ECO_CHANGES) $(ECO_FLOW)/changes.txt
+	@$(call run_eco,ECO_STATE=start,metal_eco_report,metal_eco_report_start)
+	@$(call run_eco,,metal_eco,metal_eco)
+	@$(call run_eco,ECO_STATE=6_final,metal_eco_report,metal_eco_report_final)
+	@cat $(ECO_FLOW)/reports/metal_eco.txt $(ECO_FLOW)/reports/metal_eco_timing_start.txt $(ECO_FLOW)/reports/metal_eco_timing_6_final.txt
+	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) -o $(ECO_FLOW)/6_final.odb $(ECO_FLOW)/6_final.gds
+	$(SIGNOFF) run $(ECO_CONFIG) -D eco=$(ECO_DIR) --out $(ECO_DIR)/signoff -j $(THREADS) $(ECO_SIGNOFF_FLAGS) \
+		> $(ECO_FLOW)/logs/signoff_run.log 2>&1; status=$$?; cat $(ECO_FLOW)/logs/signoff_run.log; exit $$status
+
+# Connection list of the trial: the nearest free spare buffer into the
+# longest net of the worst setup path at SS of the build in ECO_FROM
+metal_eco_trial:
+	@test -n "$(ECO_CHANGES)" || { echo "ECO_CHANGES names no file to write"; exit 1; }
+	FLOW_DIR=$(ECO_FROM) FLOW_THREADS=$(THREADS) ECO_CHANGES=$(ECO_CHANGES) \
+		$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/metal_eco_trial.tcl
+	@cat $(ECO_CHANGES)
 
 .DEFAULT_GOAL := $(FLOW_DEFAULT_GOAL)

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing test: model tests, bench on the RTL, engine tests, flow through global placement, early sign-off
+# Landing test: model tests, bench on the RTL, engine and buffer monitors, flow through global placement, early sign-off, floorplan and spare checks
 set -uo pipefail
 
 threads=${THREADS:-8}
@@ -35,9 +35,11 @@ step model_tests python3 tests/model/run_model_tests.py
 step function signoff_step build/signoff/landing_function --only lock,design,bench,coverage,mutants
 step engine_unit bash tests/engine_unit/run_engine_unit.sh build/engine_unit
 step engine_monitor bash tests/engine/run_engine_monitor.sh build/engine_monitor
+step buffer_monitor bash tests/buffers/run_buffer_monitor.sh build/buffer_monitor
 step flow_to_global_place make THREADS="$threads" flow_ci
 step early_signoff signoff_step build/signoff/landing_early --early build/flow/placed.odb
 step floorplan_targets make THREADS="$threads" check_floorplan
+step spare_cells make THREADS="$threads" spare_check SPARE_ODB=build/flow/placed.odb
 
 if [ -n "$failures" ]; then
   echo "failed steps:$failures"

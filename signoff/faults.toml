@@ -53,3 +53,25 @@ build = "python3 tests/faults/chains_crossed.py"
 command = "bash scripts/scan_shift.sh build/handoff/ussela_pnt.v"
 says = "chain 3 does not shift"
 needs = ["build/handoff/ussela_pnt.v", "build/flow/scan_chains.txt"]
+
+# Spare cells, on the placed block against the scan stage's database
+[[fault]]
+name = "spare_moved"
+build = "openroad -no_init -no_splash -exit -threads 2 tests/faults/spare_moved.tcl"
+command = "SPARE_ODB=build/flow/placed.odb SPARE_REFERENCE=build/flow/4_scan.odb openroad -no_init -no_splash -exit -threads 2 scripts/spare_check.tcl"
+says = "FAIL  spare_band_00_nand2_0 moved from"
+needs = ["build/flow/placed.odb", "build/flow/4_scan.odb", "build/flow/scan_chains.txt"]
+
+[[fault]]
+name = "spare_input_used"
+build = "openroad -no_init -no_splash -exit -threads 2 tests/faults/spare_input_used.tcl"
+command = "SPARE_ODB=build/flow/placed.odb SPARE_REFERENCE=build/flow/4_scan.odb openroad -no_init -no_splash -exit -threads 2 scripts/spare_check.tcl"
+says = "FAIL  spare_west_00_nand2_0/A is on net"
+needs = ["build/flow/placed.odb", "build/flow/4_scan.odb", "build/flow/scan_chains.txt"]
+
+# Symbol buffer reads against the output beats, in every bench run
+[[fault]]
+name = "idle_buffer_read"
+patch = "tests/buffers/read_on_inverted.patch"
+command = "bash tests/buffers/run_buffer_monitor.sh build/buffer_monitor"
+says = "reads for 4752 output beats"
