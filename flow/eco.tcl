@@ -49,13 +49,41 @@ set scan_line [open $reports/6_route_shift_timing.txt a]
 puts $scan_line [format "routed, shift mode: scan input hold WNS %.1f ps" $scan_in_worst]
 close $scan_line
 
-if {$hold_worst >= 0.0 && $slew_violations == 0 && $scan_in_worst >= $scan_in_hold} {
+# Registers on upper tree nets
+# The tree builder can hang a register that lies far from every cluster on
+# a net that also drives tree buffers, at the end of a long wire: the spare
+# flop spare_west_00_flop_0 of run release-e read 76 ps of clock slew at TT
+# there, against 60. Clock gates, the clock mux and the SRAMs are tapped on
+# such nets on purpose and stay.
+set block [ord::get_db_block]
+set upper_registers {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} continue
+  set tree_loads 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match clkbuf* [$inst getName]]} {
+      incr tree_loads
+    } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+      lappend registers $iterm
+    }
+  }
+  if {$tree_loads > 0} {
+    lappend upper_registers {*}$registers
+  }
+}
+puts "registers on upper tree nets: [llength $upper_registers]"
+
+if {$hold_worst >= 0.0 && $slew_violations == 0 && $scan_in_worst >= $scan_in_hold && [llength $upper_registers] == 0} {
   puts "no ECO needed"
 } else {
   # Repair
   # Cells that repair leaves alone are locked, so that legalisation moves
   # only new and resized ones.
-  set block [ord::get_db_block]
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
@@ -63,6 +91,28 @@ if {$hold_worst >= 0.0 && $slew_violations == 0 && $scan_in_worst >= $scan_in_ho
 
   unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
   global_route -start_incremental
+
+  # Each register on an upper tree net gets a tree buffer of its own halfway
+  # along the wire from the net's driver, which cuts the wire in two.
+  set clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+  set index 0
+  foreach iterm $upper_registers {
+    set net [$iterm getNet]
+    lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    set buffer [odb::dbInst_create $block $clock_buffer "clock_sink_buffer_$index"]
+    set sink_net [odb::dbNet_create $block "clock_sink_net_$index"]
+    $sink_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $sink_net
+    $iterm disconnect
+    $iterm connect $sink_net
+    $buffer setLocation [expr {($driver_x + $sink_x) / 2}] [expr {($driver_y + $sink_y) / 2}]
+    $buffer setPlacementStatus PLACED
+    puts "[[$iterm getInst] getName] takes clock_sink_buffer_$index on [$net getName]"
+    incr index
+  }
+  global_connect
   repair_design -slew_margin 5 -cap_margin 5
   # The scan inputs' minimum delay is lowered by the hold that they must keep
   # beyond the margin, for this repair alone.
