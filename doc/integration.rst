@@ -247,6 +247,96 @@ behind the clock mux, so the pattern generator must take the chain order and
 polarity from the hand-off netlist. In test mode the reset synchronizers pass the reset
 pins straight through, so the tester controls both resets directly.
 
+Spare cells
+-----------
+
+The block carries spare cells for fixes in the metal layers alone. They sit
+in clusters of thirteen LVT cells: two INVx2, a BUFx2, NAND2x2, NOR2x2,
+NAND3x2, NOR3x2, AO21x2, AO22x2, OA21x2 and XOR2x2, an SDFHx2 scan flop and
+the TIELOx1 that holds every spare input low. Each cluster sits on a diamond
+lattice of 13 um over the span of the flops in the west, the tap store's
+corner and the middle band, so that every flop of these regions has a spare of
+each kind within the reach of 15 um that the specification derives (section
+Spare cells and ECOs). The channels between the macro columns hold no
+cluster.
+
+===========  ========  ======  =================  ====================
+Region       Clusters  Spares  Flops (by origin)  Farthest flop from a
+                                                  spare of any kind
+===========  ========  ======  =================  ====================
+West         53        689     5,910              14.1 um
+Corner       8         104     609                13.0 um
+Middle band  36        468     2,817              13.5 um
+Channels     0         0       169                31.9 um
+Total        97        1,261   9,505
+===========  ========  ======  =================  ====================
+
+The figures are those of the spare check on the final database of run
+``release-e``, whose spares are 1.9% of its 67,990 placed cells. Flops in
+the channels are reported but not held to the reach.
+
+Every spare is named ``spare_<region>_<NN>_<kind>_<k>`` and is fixed. The
+combinational spares and the tie cells are dont_touch, their outputs are open
+and their tie nets are ``spare_<region>_<NN>_tie``. The spare flops are
+ungated sinks of the ``core_clk`` tree and sit in the scan chains like every
+other flop, so the chain lengths above count them. The project's spare check confirms on every build that no spare was moved,
+resized or connected to anything but its ties, clock, scan enable and chain,
+and that every spare pin has an access point for the router.
+
+Metal-only ECOs
+---------------
+
+A late fix that the spares can carry is made in the metal and via layers
+alone, on a copy of the signed-off build. The signed-off build and its
+scripts stay as they are, so that make still rebuilds the released database.
+The fix is first made in the RTL and the testbench, and then written as a
+connection list with one change a line, applied in order:
+
+=====================================  ===========================================
+Line                                   Change
+=====================================  ===========================================
+``net NET``                            A new net
+``connect INSTANCE/PIN NET``           The pin leaves its net and joins ``NET``
+``disconnect INSTANCE/PIN``            The output pin is left open
+=====================================  ===========================================
+
+Only spare cells and tie cells may be rewired. A pin of any other cell may
+only be an input that moves onto a net created by the same list, which is how
+a spare takes over loads. The stage refuses the whole list when a line breaks
+this, when an input would be left open, or when a touched net would end with
+no driver or with two. It adds, moves and resizes no cell.
+
+For example, a spare buffer is put ahead of two loads of net ``n1`` by
+
+::
+
+   net eco_buffer
+   connect spare_west_00_buf_0/A n1
+   connect spare_west_00_buf_0/Y eco_buffer
+   connect load_a/A eco_buffer
+   connect load_b/B eco_buffer
+
+The ECO is built and signed off by
+
+::
+
+   make metal_eco ECO_CHANGES=fix.txt ECO_FROM=build/flow ECO_DIR=build/eco
+
+which copies the signed-off database, its extracted parasitics and the
+synthesized netlist into ``build/eco/flow``, times the copy at SS and FF,
+rewires the cells, takes up the wires of every touched net and routes them
+again, times the result on newly extracted parasitics, streams the GDS and
+runs sign-off with the ECO's own configuration, ``eco/ussela_pnt.toml``. That
+configuration includes the block's locked limits and its modes. Its frozen
+table holds the base layers, the placement, the pins, the outline and the
+logic to the copied database. A fix that changes the function drops
+``logic`` from that list and gives ``equiv`` the resynthesized netlist. The
+detailed router walks the whole die even for a few nets, which takes about
+40 minutes and 27 GB of memory on four threads, so it must not run beside
+another routing run on a 48 GB machine. A fix is timed for hold at FF on the
+endpoints that it touches, and a spare buffer or the cluster's inverters
+serve as delay where hold needs it.
+
 Timing model
 ------------
 

@@ -27,6 +27,12 @@ release-c   c61aae4  detailed   +52.8     0.0       +9.4 FF    0         0 (1)  
 route-1.1c  (none)   detailed   +48.7     0.0       +9.1 FF    0         0 (1)
 eco-1.1d    f740ab6  detailed   +52.9     0.0       +9.8 FF    0         0 (1)
 release-d   f740ab6  detailed   +52.9     0.0       +9.8 FF    0         0 (1)  27,114
+spare-a     (none)   placement  +103.7    0.0       +19.4                       26,434
+spare-b     eba6683  tree       (4)
+spare-c     (none)   global     +18.5     0.0       +15.0 FF   0
+spare-d     58793d7  placement  +94.5     0.0       +19.1                       26,545
+release-e   58793d7  detailed   +35.1     0.0       +10.0 FF   0         0 (1)  27,336
+release-f   f9df2f8  detailed   +34.6     0.0       +8.7 FF    0         0 (1)  27,336
 ==========  =======  =========  ========  ========  =========  ========  =====  ==========
 
 (1) Router markers. Sign-off's own DRC of the GDS is given in the record.
@@ -38,6 +44,9 @@ their skew figures are in the record of the clock mux and SRAM taps.
 (3) Stopped at the start of detailed routing, to leave the memory to the
 release build ``release-c``, which builds the same stage inputs from an empty
 folder.
+
+(4) Stopped in the tree stage's hold repair with RSZ-3009, because the spare
+flops were dont_touch (record Spare cells on release 1.1's netlist).
 
 Sign-off runs on the routed block, with the slow-corner setup slack and the
 worst hold slack of any mode and corner as sign-off reads them:

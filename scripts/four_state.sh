@@ -76,7 +76,11 @@ initial_values=$(grep -cE '^\s*initial\b|^\s*reg\b[^;]*=' "$netlist")
 [ "$initial_values" -eq 0 ] || fail "$netlist gives $initial_values initial values"
 
 # Icarus cannot parse the edge-sensitive path in the macro models' specify
-# blocks, so it reads copies without them
+# blocks, so it reads copies without them. The kit's models OR a written
+# word into the old one, so a word written over an unknown one keeps its
+# zero bits unknown. That only adds unknowns, which reach the tone and
+# read data outputs, so it can fail the check but never hide an unknown
+# control output.
 macro_models=()
 for macro in "${macros[@]}"; do
   sed '/^ *specify/,/^ *endspecify/d' "$platform/verilog/$macro.v" > "$work/$macro.v"
