@@ -460,8 +460,8 @@ figures below (run ``hier-1.1`` for the hierarchical count, ``place-1.1b``
 for the flat netlist). The routed release build of release 1.1
 (``release-d``) holds 66,410 placed cells, six of them the ECO stage's hold
 buffers at the scan inputs. Release 1.2 adds 1,261 spare cells (section Spare
-cells and ECOs) and plans about 67,700 placed cells until its own build gives
-the figure.
+cells and ECOs), and its release build (``release-f``) holds 67,991 placed
+cells, 66,730 without the spares.
 
 ====================  ========  ==================  ===================
 Unit                  Planned   Release 1.0, flat   Release 1.1, flat
@@ -986,13 +986,11 @@ repair. The spare check of every build confirms that no spare was resized,
 moved or reconnected.
 
 Where a check of the sign-off command reports a spare, the sign-off
-configuration lists it by name with its reason, and the sign-off report
-gives the list. The spares add 1,261 placed cells and 193.8 um2 of cells
-(0.4% of the core). At the placement of ``spare-d`` the block held 68,217
-cells, taps and macros, against 66,948 at release 1.1's placement, about
-1,270 more. Release 1.2 therefore plans about 67,700 placed cells and a
-routed utilization of about 58.6% against release 1.1's 58.2%. These figures
-are planned until the release 1.2 build.
+configuration lists it by name with its reason. In the release build no
+check reported one, so the configuration lists none. The spares add 1,261
+placed cells and 193.8 um2 of cells (0.4% of the core). The release build
+(``release-f``) holds 67,991 placed cells, 66,730 without the spares, and
+its routed utilization is 58.6%, against release 1.1's 58.2%.
 
 Metal-only ECOs
 ~~~~~~~~~~~~~~~

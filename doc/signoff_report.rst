@@ -14,9 +14,11 @@ flow's own reports, by the command below::
 
 which writes the tables and the figures that the integration notes use. The
 flow's own reports that the tables read are those of the build that the run
-signed off, run ``release-d`` (built at commit f740ab6), the release build
-of release 1.1. The report of release 1.0 (run ``release-1.0`` on build
-``release-b``) stands at commit 6208c03 and before. The command
+signed off, run ``release-f`` (built at commit 58793d7 and from its ECO
+stage on at f9df2f8), the release build of release 1.2. The reports of
+release 1.0 (run ``release-1.0`` on build ``release-b``) and release 1.1
+(run ``release-1.1d`` on build ``release-d``) stand at commits 6208c03 and
+89a84ea. The command
 fails on a line of a report that it cannot parse and on a report that lacks a
 section. A figure that the run did not produce is written as "not reported",
 and the command then lists it and exits with an error unless
@@ -206,13 +208,31 @@ removed.
    :end-before: .. end open_items
 
 The project's own read-back of the hand-off views is not a check of the
-command, so it is not in the table. On build ``release-d`` it passed at SS,
+command, so it is not in the table. On build ``release-f`` it passed at SS,
 TT and FF: the late and early Liberty views read no interface more than
-0.4 ps better than the block in one instance, and the pair of abutted
+0.3 ps better than the block in one instance, and the pair of abutted
 instances, whose shared clock buffer delays the clock by about 7 ps against
-the budgets, kept 11.3 ps of hold at FF. On the first build of release 1.1,
-``release-c``, it had failed at the scan inputs' hold; the run record of
-release 1.1 gives the cause and the fix.
+the budgets, kept 24.7 ps of hold at the scan inputs at FF.
+
+The project's spare check is not a check of the command either. On the final
+database of ``release-f`` it found the 1,261 spares of the scan stage in 97
+clusters, each unmoved, unresized, fixed and on its ties, clock, scan enable
+and chain, and every flop of the three regions within the reach of 15 um of
+a spare of each kind. It read an access point for the router at each of
+4,074 spare pins: 3,007 connected pins hold their own in the routed database,
+826 open outputs share their cell's pin access class with a connected pin,
+and the other 241 got one from the router's pin access run in the check's own
+session.
+
+===========  ========  ======  ============  ===========================
+Region       Clusters  Spares  Flops         Farthest flop from a spare
+                               (by origin)   of any kind (um)
+===========  ========  ======  ============  ===========================
+West         53        689     5,910         14.1
+Corner       8         104     609           13.0
+Middle band  36        468     2,817         13.5
+Channels     0         0       169           31.9, not held to the reach
+===========  ========  ======  ============  ===========================
 
 The pending list gives each open item's figure and reason:
 

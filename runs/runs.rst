@@ -69,6 +69,12 @@ release-1.1   f788f43   release-c      +52.8       +9.4        PASS, 31 passed (
 signoff-f     4744be5   release-d      +52.9       +9.8        PASS, 30 passed, record written; every
                                                                own script passed (release 1.1 record)
 release-1.1d  ac75af1   release-d      +52.9       +9.8        PASS, 31 passed (release run)
+signoff-g     ab25756   release-e      +35.1       +10.0       FAIL: clocks, one spare flop's clock
+                                                               pin at 76.2 ps of slew at TT
+                                                               (release 1.2 record)
+signoff-h     cc15a1c   release-f      +34.6       +8.7        PASS, 30 passed, record written; every
+                                                               own script passed (release 1.2 record)
+release-1.2   f9ba0e3   release-f      +34.6       +8.7        PASS, 31 passed (release run)
 ============  ========  =============  ==========  ==========  =======================================
 
 Records:
@@ -95,3 +101,8 @@ Records:
   the records Area by unit and Mutant survivors and in this table
 - Scan-input hold on estimated and extracted wires (``hold-a``,
   ``eco-1.1d``)
+- Spare cells on release 1.1's netlist (``spare-a`` to ``spare-d``)
+- Release 1.2, the spare cells built from an empty folder (``release-e``,
+  ``signoff-g``, ``release-f``, ``signoff-h``, ``release-1.2``); the bench
+  runs ``mutants-12a`` to ``buffers-12b`` are in the record Mutant survivors
+

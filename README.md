@@ -8,60 +8,67 @@ every tone of the delayed symbol. It is hardened as one flat ASAP7 block,
 `ussela_pnt`, at 1.0 GHz, with six 256x256 symbol buffers and one 256x64 tap
 store.
 
-![Routed block of release 1.1, run release-d](runs/pictures/release_1_1.png)
+![Routed block of release 1.2, run release-f](runs/pictures/release_1_2.png)
 
-Release 1.1 is the signed-off release. It shares one arithmetic engine among
-both trackers and the tap deriver, which cut the placed cells from 86,701 in
-release 1.0 to 66,410 and the die from 51,944 to 47,560 um2. The table gives
-each target of the specification with the figures of both releases' builds
-and the check that measured them. The runs are listed in the project's table
-of runs, and the run records of both releases give every figure per mode and
-corner.
+Release 1.2 is the signed-off release. It keeps the function, the netlist,
+the outline, the macro places and the pins of release 1.1 and adds 1,261
+spare cells in 97 clusters for fixes in the metal layers alone, with a
+metal-only ECO stage that was tried once on a copy of the build. The table
+gives each target of the specification with the figures of the release
+builds of 1.2 and 1.1 and the check that measured them. The runs are listed
+in the project's table of runs, and the run records of both releases give
+every figure per mode and corner.
 
-| Target | Limit | release-d (1.1) | release-b (1.0) | Check |
+| Target | Limit | release-f (1.2) | release-d (1.1) | Check |
 |---|---|---|---|---|
-| core_clk setup at SS, 5% OCV, 30 ps uncertainty | >= 0 ps | +52.9 ps (+247.0 ps at TT, +312.3 ps at FF) | +53.5 ps (+194.1, +268.9 ps) | sign-off, slack |
-| Hold, every mode and corner, 8 ps uncertainty | >= 0 ps | +9.8 ps (shift mode at SS; both modes at FF) | +10.0 ps at FF (+22.0 ps at SS) | sign-off, slack |
-| Accumulator loops, worst slack | >= 0 ps, no exception | +124.5 / +372.0 / +509.2 ps at SS / TT / FF | +112.2 / +371.7 / +510.8 ps | final report |
-| core_clk insertion delay, every mode | <= 350 ps | 271.0 / 214.6 / 186.1 ps | 279.3 / 222.6 / 194.5 ps | own clock report |
-| core_clk skew over every sink, every mode | <= 80 ps | 57.9 / 49.9 / 46.6 ps, both modes | 60.7 / 50.6 / 45.8 ps | own clock report |
-| SRAM clocks against their paths | inside each SRAM's window, SS and FF | 20.3 to 34.7 ps ahead at SS, all inside | 18.3 to 37.6 ps, all inside (run `window-a`) | own SRAM window script |
-| Clock-pin slew | <= 60 ps | 41.4 ps | 43.0 ps | sign-off, clocks |
-| Static IR drop per rail at SS | <= 3% | 1.79% (11.3 mV), 36 bump feed points | 1.09% (6.9 mV) | sign-off, ir |
-| Power on the workload at SS | grid sized for 100 mW | 22.7 mW | 23.3 mW | sign-off, power |
+| core_clk setup at SS, 5% OCV, 30 ps uncertainty | >= 0 ps | +34.6 ps (+185.7 ps at TT, +260.7 ps at FF) | +52.9 ps (+247.0, +312.3 ps) | sign-off, slack |
+| Hold, every mode and corner, 8 ps uncertainty | >= 0 ps | +8.7 ps (both modes at FF) | +9.8 ps | sign-off, slack |
+| Accumulator loops, worst slack | >= 0 ps, no exception | +155.2 / +394.3 / +525.2 ps at SS / TT / FF | +124.5 / +372.0 / +509.2 ps | final report |
+| core_clk insertion delay, every mode | <= 350 ps | 274.9 / 214.9 / 187.6 ps | 271.0 / 214.6 / 186.1 ps | own clock report |
+| core_clk skew over every sink, every mode | <= 80 ps | 54.5 / 43.2 / 41.5 ps, both modes, 97 spare flops among the sinks | 57.9 / 49.9 / 46.6 ps | own clock report |
+| SRAM clocks against their paths | inside each SRAM's window, SS and FF | 15.5 to 33.8 ps ahead at SS, all inside | 20.3 to 34.7 ps, all inside | own SRAM window script |
+| Clock-pin slew | <= 60 ps | 42.5 ps | 41.4 ps | sign-off, clocks |
+| Static IR drop per rail at SS | <= 3% | 1.14% (7.2 mV), 36 bump feed points | 1.79% (11.3 mV) | sign-off, ir |
+| Power on the workload at SS | grid sized for 100 mW | 23.2 mW | 22.7 mW | sign-off, power |
 | DRC, LVS, routing | clean | 0 violations, LVS passes, 0 router markers | the same | sign-off |
-| SLVT share | <= 28% | 0.23% (clock tree buffers) | 0.19% | own SLVT script |
-| Die area | <= 52,200 um2 | 47,560 um2 (203.9 x 233.3 um) | 51,944 um2 | sign-off, goals |
-| Utilization, cells, taps and macros over the core | 54% at the start | 58.2% routed | 58.4% | final report |
+| SLVT share | <= 28% | 0.25% (clock tree buffers) | 0.23% | own SLVT script |
+| Die area | <= 52,200 um2 | 47,560 um2 (203.9 x 233.3 um) | 47,560 um2 | sign-off, goals |
+| Utilization, cells, taps and macros over the core | 54% at the start | 58.6% routed | 58.2% | final report |
 | Ingress stall cycles, workload | 0 | 0 | 0 | sign-off, bench |
-| Drain cycles, workload | <= 8,920 | 6,971 | 6,709 | sign-off, bench |
+| Drain cycles, workload | <= 8,920 | 6,971 | 6,971 | sign-off, bench |
 | Bench runs on the RTL and both netlists | all pass | 12 of 12, gate simulation 24 of 24 | the same | sign-off |
-| Coverage | >= 90% of lines and branches | 99.9% of lines, 99.2% of branches | 100%, 99.3% | sign-off |
-| Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 20 of 20 | 26 of 30, 19 of 20 | sign-off |
-| Placed cells | about 49,000 | 66,410 | 86,701 | sign-off |
-| Hand-off read-back | no negative slack, late and early views not optimistic | passes; views at most 0.4 ps better than the block; scan inputs +34.3 ps of hold at FF | passed (nominal views only) | own read-back |
+| Coverage | >= 90% of lines and branches | 99.9% of lines, 99.2% of branches | the same | sign-off |
+| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | 26 of 30, 20 of 20 | sign-off |
+| Placed cells | about 49,000 | 67,991 (66,730 without the spares and their ties) | 66,410 | sign-off, own spare check |
+| Spare cells | every flop of the west, the corner and the band within 15 um of each kind | 1,261 in 97 clusters, farthest flop 14.1 um; 4,074 spare pins with an access point | none | own spare check |
+| Hand-off read-back | no negative slack, late and early views not optimistic | passes; views at most 0.3 ps better than the block; scan inputs +36.3 ps of hold at FF | passes | own read-back |
 
 ## Status
 
-Release 1.1 is the signed-off release (section Releases). Its build
-`release-d` was made from an empty folder at commit f740ab6. Its whole
-sign-off run (`signoff-f`, commit 4744be5) reads SIGNOFF PASS ussela_pnt:
-30 passed; not applicable: frozen, antenna, levels, record, and every
-project script passed beside it. Its release run (`release-1.1d`, commit
-ac75af1) reads SIGNOFF PASS ussela_pnt: 31 passed; not applicable: frozen, antenna, levels.
+Release 1.2 is the signed-off release (section Releases). Its build
+`release-f` was made from an empty folder at commit 58793d7 (the first
+build, `release-e`) and its ECO stage and later stages again at f9df2f8. Its
+whole sign-off run (`signoff-h`, commit cc15a1c) reads SIGNOFF PASS
+ussela_pnt: 30 passed; not applicable: frozen, antenna, levels, record, and
+every project script passed beside it. Its release run (`release-1.2`,
+commit f9ba0e3) reads SIGNOFF PASS ussela_pnt: 31 passed; not applicable: frozen, antenna, levels.
 
-The first build of release 1.1, `release-c`, passed the sign-off command
-but not the project's read-back: its scan inputs kept only 10.3 ps of hold
-at FF, and two abutted instances sharing a clock buffer read -1.1 ps there.
-The ECO stage now repairs the scan inputs to 30 ps on the routed block's
-extracted parasitics, because the global route's wire estimates had given
-those paths 25 to 37 ps too much hold (run record Scan-input hold on
-estimated and extracted wires).
+The first build, `release-e`, failed the sign-off command's clock-pin slew
+on one spare flop that the tree builder had left at the end of an 80 um
+wire (76.2 ps at TT against 60). The ECO stage now gives such a register a
+tree buffer of its own (release 1.2 record).
 
-Setup at SS is 0.6 ps and the worst hold 0.2 ps below release 1.0's, with
-their causes in the release 1.1 record. Figures that rest on the SRAMs'
+Setup at SS is 18.3 ps and the worst hold 1.1 ps below release 1.1's. The
+setup path runs from `out_ready`, where the global route stage's hold repair
+put a delay cell of 87.6 ps at SS; the register paths keep +71.3 ps. Both
+causes are in the release 1.2 record. Figures that rest on the SRAMs'
 typical-only Liberty are estimates, and DRC runs on a sample of the die's
 windows, as the sign-off report states.
+
+The signoff mutant check counts mutants 0, 3 and 22 as survivors. Mutant 0
+and 22 cannot be reached from the ports (a proof and a bound in the mutant
+record), and mutant 3 changes only an idle buffer's enable, which the
+project's buffer monitor catches outside the command.
 
 ## Releases
 
@@ -70,15 +77,19 @@ windows, as the sign-off report states.
 | 1.0 | 0808468 (views d0e44e8) | `release-b`, from an empty folder at afd14f7 | 86,701 cells, 51,944 um2, setup +53.5 ps, hold +10.0 ps, 23.3 mW | signed off: `release-1.0` reads SIGNOFF PASS, 31 passed, every own script passes |
 | 1.1 candidate | f788f43 (views 6208c03) | `release-c`, from an empty folder at c61aae4 | 66,404 cells, 47,560 um2, setup +52.8 ps, hold +9.4 ps, 22.7 mW | not released: `release-1.1` reads SIGNOFF PASS, 31 passed, but the own read-back fails at the scan inputs |
 | 1.1 | ac75af1 (views 4744be5) | `release-d`, from an empty folder at f740ab6 | 66,410 cells, 47,560 um2, setup +52.9 ps, hold +9.8 ps, 22.7 mW | signed off: `release-1.1d` reads SIGNOFF PASS, 31 passed, every own script passes |
+| 1.2 candidate | (views ab25756) | `release-e`, from an empty folder at 58793d7 | 67,990 cells with 1,261 spares, setup +35.1 ps, hold +10.0 ps | not released: `signoff-g` reads SIGNOFF FAIL on one clock-pin slew |
+| 1.2 | f9ba0e3 (views cc15a1c) | `release-f`, `release-e` rebuilt from the ECO stage at f9df2f8 | 67,991 cells with 1,261 spares, 47,560 um2, setup +34.6 ps, hold +8.7 ps, 23.2 mW | signed off: `release-1.2` reads SIGNOFF PASS, 31 passed, every own script passes |
 
 To rebuild release 1.0, check out commit 0808468, make `build/` an empty
 folder (or a link to one) and run `make -j4 THREADS=10 signoff`: about 1 hour
 50 minutes to the views and half an hour of sign-off on 15 cores. To rebuild
 release 1.1, check out commit ac75af1 and run `make -j4 THREADS=8 handoff`
 and then `make THREADS=8 signoff`: 83 minutes to the views and 22 minutes of
-sign-off. The thread count is part of the synthesis stamp, so a build
-repeats exactly only at the thread count it was made with. Sign-off holds
-the committed views in `handoff/` to the rebuilt ones.
+sign-off. To rebuild release 1.2, check out commit f9ba0e3 and run the same
+two commands: about 90 minutes to the views and 26 minutes of sign-off. The
+thread count is part of the synthesis stamp, so a build repeats exactly only
+at the thread count it was made with. Sign-off holds the committed views in
+`handoff/` to the rebuilt ones.
 
 ## Tools
 
@@ -92,19 +103,22 @@ numpy.
 
 | Command | What it does |
 |---|---|
-| `make test` | The landing test: model tests, `signoff --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff --early` on the placed database and the floorplan and scan check. `.ci/run` calls it. |
+| `make test` | The landing test: model tests, `signoff --only lock,design,bench,coverage,mutants`, the engine and buffer monitors, the flow through placement, `signoff --early` on the placed database, the floorplan and scan check and the spare check. `.ci/run` calls it. |
 | `make cases` | Writes the test vectors in `tests/cases/` from the reference model |
 | `make model_test` | The reference model's own tests |
-| `make place` | Synthesis, floorplan, power grid, scan and placement under `build/flow/` |
+| `make place` | Synthesis, floorplan, power grid, scan with the spare cells, and placement under `build/flow/` |
 | `make route` | The clock tree, global and detailed routing, the ECO stage, fill and the final database with its extracted timing |
 | `make gds`, `make handoff` | The GDS, and the hand-off views under `build/handoff/`: GDS, LEF, netlist, SPEF and Liberty at SS, TT and FF, SDC of both modes at each corner with resolved port delays, timing reports per mode and corner |
 | `make handoff_commit` | Copies the built LEF and the nominal, late and early Liberty into `handoff/`, which sign-off holds to the built ones |
 | `make readback` | Reads the hand-off LEF and Liberty into OpenROAD with two instances of the block, timed with the hand-off budgets at each corner, then the late and early views in one instance, held to the block's own port slack |
-| `make signoff` | Builds whatever is out of date, runs `signoff run` and beside it the project's own checks: clock insertion and skew in both modes at SS, TT and FF, the SRAM clock window, the pair skew, SLVT share, floorplan and scan targets, scan shift through every chain, the four-state reset simulation and the read-back with the model comparison. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. |
+| `make signoff` | Builds whatever is out of date, runs `signoff run` and beside it the project's own checks: clock insertion and skew in both modes at SS, TT and FF, the SRAM clock window, the pair skew, SLVT share, floorplan and scan targets, the spare check, scan shift through every chain, the four-state reset simulation and the read-back with the model comparison. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. |
 | `make engine_unit` | The arithmetic engine alone against vectors from the reference model's arithmetic |
 | `make engine_monitor` | Every bench run with a monitor bound into the block that checks the engine's grant, the order of the passes and the tap queue's latency |
 | `make sram_window`, `make pair_skew` | Each SRAM clock's window from its own paths at SS and FF, and the timer's skew of related register pairs at SS; both also run in `make signoff` |
-| `make mutant_proof` | A stand-in equivalence proof for one surviving mutant; it times out and is not part of sign-off (see the mutant record) |
+| `make buffer_monitor` | Every bench run with a monitor that holds each symbol buffer's reads and writes to the output beats |
+| `make cluster_limit_proof` | SBY proof that no cluster accumulator of a correlator can saturate, and the unclamped copy that must fail |
+| `make spare_check` | Every spare of `SPARE_ODB` against the scan stage's database: place, size, ties, clock, scan, reach by region and kind, and pin access on a routed block; also runs in `make signoff` |
+| `make metal_eco_trial`, `make metal_eco` | The trial's connection list (a spare buffer into the worst setup path), and a metal-only ECO from a connection list on a copy of a build, with its own sign-off by `eco/ussela_pnt.toml` |
 | `make power_sources` | Writes the bump feed points for the static drop from the power grid |
 
 `build/` holds every generated file. The flow stages run again when the
@@ -115,13 +129,14 @@ content of their inputs changes.
 | Folder | Contents |
 |---|---|
 | `doc/` | Specification, interface specification, microarchitecture notes, design review record, sign-off report (tables generated by `scripts/signoff_report.py`), integration notes (pin tables generated by `scripts/pin_table.py`) |
-| `handoff/` | The block's LEF and its nominal, late and early Liberty at SS, TT and FF, generated by `make handoff` and copied by `make handoff_commit` (release 1.1, build `release-d`) |
+| `handoff/` | The block's LEF and its nominal, late and early Liberty at SS, TT and FF, generated by `make handoff` and copied by `make handoff_commit` (release 1.2, build `release-f`) |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | Top-level testbench |
 | `model/` | Python reference model and vector generator |
-| `tests/` | Generated test cases, the model tests, the engine unit test and monitor, planted faults of the own checks, the read-back wrappers and the mutant stand-in proof |
+| `tests/` | Generated test cases, the model tests, the engine unit test and monitor, the buffer monitor, planted faults of the own checks, the read-back wrappers and the cluster-limit proof |
 | `constraints/` | SDC for the functional and shift modes |
 | `flow/` | ORFS synthesis settings and the project's own OpenROAD stages |
 | `scripts/` | The landing test and the project's own checks |
 | `signoff/` | Sign-off configuration and locked limits |
+| `eco/` | Sign-off configuration of a metal-only ECO |
 | `runs/` | Table of runs and the records of runs that decided something |
