@@ -75,6 +75,8 @@ signoff-g     ab25756   release-e      +35.1       +10.0       FAIL: clocks, one
 signoff-h     cc15a1c   release-f      +34.6       +8.7        PASS, 30 passed, record written; every
                                                                own script passed (release 1.2 record)
 release-1.2   f9ba0e3   release-f      +34.6       +8.7        PASS, 31 passed (release run)
+eco-trial-a   cc15a1c   ECO on         -12.6       +8.8        FAIL: slack and record; frozen
+                        release-f                              passed (Metal-only ECO trial)
 ============  ========  =============  ==========  ==========  =======================================
 
 Records:
@@ -105,4 +107,5 @@ Records:
 - Release 1.2, the spare cells built from an empty folder (``release-e``,
   ``signoff-g``, ``release-f``, ``signoff-h``, ``release-1.2``); the bench
   runs ``mutants-12a`` to ``buffers-12b`` are in the record Mutant survivors
+- Metal-only ECO trial (``eco-trial-a``)
 
