@@ -60,7 +60,8 @@ tree buffer of its own (release 1.2 record).
 
 Setup at SS is 18.3 ps and the worst hold 1.1 ps below release 1.1's. The
 setup path runs from `out_ready`, where the global route stage's hold repair
-put a delay cell of 87.6 ps at SS; the register paths keep +71.3 ps. Both
+put a delay cell of 87.6 ps at SS; the register paths kept +71.3 ps in
+`release-e`. Both
 causes are in the release 1.2 record. The metal-only ECO trial
 (`eco-trial-a`, a spare buffer into the worst path) kept every base layer,
 cell and place and the logic, and missed setup at SS by 12.6 ps, as its
