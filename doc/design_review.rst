@@ -484,3 +484,88 @@ Figures of the wire model are those of run ``wire-12b``.
        pins are on M4, while the spares use M1 and M2.
      - ``spare-d`` (three of the eight corner clusters there), and the spare
        check's pin access on the routed release 1.2 build
+
+Functional metal-only ECO of release 1.3
+----------------------------------------
+
+Release 1.3 adds STATUS bit 6 ``history_overrun`` and raises the ID's
+revision as a metal-only ECO on release 1.2 (specification, section Release
+1.3). The plan for the change was read against the requirements, the
+interface specification's register and malformed-input sections, the ingress
+and register file RTL, the metal-only ECO stage and the sign-off command's
+help before any work, and four cases failed. The specification carries their
+fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - The change cannot go into the head's RTL. A changed ``rtl/`` is
+       synthesized again, the scan stage places the spare clusters from a
+       new global placement, and the base becomes a new layout whose net
+       names no longer match the connection list. The block's own
+       configuration would run the new bench on release 1.2's netlist, and
+       the ECO's equivalence check would compare release 1.3 with release
+       1.2's synthesis.
+     - High
+     - The head keeps release 1.2's RTL, model, bench, vectors and scripts.
+       The change is a patch in ``eco/`` that make applies to a copy, and
+       the ECO configuration's design and synthesized netlist are the
+       copy's. The rebuilt base is held to a committed checksum of release
+       1.2's final DEF, built at eight threads.
+     - The base check in ``make signoff`` and its planted fault
+       ``base_cell_moved``, and ``equiv`` and ``rtl`` of the ECO's sign-off
+       against the patched copy
+   * - U2
+     - An event built from the ingress's start strobe, ``in_slot_first``
+       and POSITION 19:16 hangs a six-input AND, the sticky bit's gates, two
+       cluster detours and the run to the register file behind the start
+       logic, which ends the block's worst register paths (+71.3 ps at SS in
+       ``release-e``), and loads the start strobe with new branches. The
+       record check fails below +14.6 ps at SS, as the ECO trial showed.
+     - High
+     - The event is formed one cycle later from register outputs alone: the
+       registered start and slot start strobes and a spare flop that holds
+       POSITION 19:16 == 15 each cycle. The interface specification gives
+       the cycle in which the bit sets, and release 1.3 renews the record
+       from its own run.
+     - The ECO's timing report through every rewired pin and every tapped
+       net's driver at SS, TT and FF, and the record check of the release
+       1.3 run
+   * - U3
+     - The bench would see bit 6 only where it sets. No run starts a symbol
+       at POSITION 19:16 = 15, STATUS reads masked bit 6, and an event that
+       forgot the reset, the slot start or the index check would pass and
+       then be proved equivalent to wrong RTL. A clear before the event and
+       a clear in its cycle both leave the bit set, so a search over write
+       offsets cannot tell which one was hit.
+     - Medium
+     - The new case adds a slot of exactly 16 symbols followed by a slot
+       start, a core reset followed by a symbol without ``in_slot_first``, a
+       discarded and a held first beat at symbol 15, a short sixteenth
+       symbol and a burst-end restart at symbol 15. STATUS is read after
+       the sixteenth and the seventeenth symbols, every run's status check
+       reads bit 6, and the clear in the event's cycle is aimed by the
+       bench's calibrated write offset.
+     - The new case, seen to fail on release 1.2's RTL (planted fault
+       ``release_1_2_rtl``) and on its final netlist, and the mutants of the
+       patched RTL
+   * - U4
+     - The ECO's own checks would read release 1.2's database. The detailed
+       router rewrites neighbouring wires and clock trunks, which the frozen
+       clock tree item does not compare, while the clock report, the SRAM
+       window, the pair skew, the read-back and the views would come from
+       the base, and the scan shift from the base's netlist. A used spare
+       flop would never be shift-simulated.
+     - Medium
+     - ``make signoff`` runs every own check and builds the hand-off views
+       on the ECO's database, and the mask report names the nets whose
+       wires changed, clock nets apart.
+     - The release 1.3 run record, with its clock figures and views from
+       the ECO's database

@@ -1,21 +1,25 @@
-# Sign-off of a metal-only ECO on a copy of the signed-off build, made by
-# make metal_eco, which passes the copy's folder as eco
-include = ["signoff/ussela_pnt.limits.toml", "signoff/ussela_pnt_design.toml", "signoff/power_sources.toml"]
-design = "design.json"
+# Sign-off of release 1.3, the metal-only ECO on release 1.2's database,
+# with the locked limits of the block
+include = ["signoff/ussela_pnt.limits.toml", "signoff/ussela_pnt_design.toml", "signoff/power_sources.toml",
+           "signoff/faults.toml", "eco/faults.toml", "eco/rebuilt.toml"]
+design = "$source/design.json"
 patience = 8
 
 [vars]
+source = "build/eco_source"
 eco = "build/eco"
+base = "build/flow"
 
+# The equivalence check compares the ECO's netlist with the patched RTL's
+# own synthesis.
 [files]
-synth = "$eco/flow/1_synth.v"
+synth = "$eco/synth/1_synth.v"
 odb = "$eco/flow/6_final.odb"
 gds = "$eco/flow/6_final.gds"
 
-# The start is the signed-off database as it was copied. A spare used in
-# place keeps its master and its site, so the base layers and the placement
-# report nothing, and a change that keeps the logic (a spare buffer into a
-# net) keeps the logic item too.
+# Release 1.2's database as make rebuilt it, which the base check holds to
+# the signed-off one. The function changes, so the logic and the netlist
+# are not kept.
 [frozen]
-start = "$eco/flow/start.odb"
-keep = ["base_layers", "placement", "pins", "outline", "logic"]
+start = "$base/6_final.odb"
+keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline", "ports"]

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing test: model tests, bench on the RTL, engine and buffer monitors, flow through global placement, early sign-off, floorplan and spare checks
+# Landing test: model tests, bench on the RTL and on release 1.3's patched copy, engine and buffer monitors, flow through global placement, early sign-off, floorplan and spare checks
 set -uo pipefail
 
 threads=${THREADS:-8}
@@ -23,21 +23,24 @@ step() {
 
 # A sign-off run passes when its verdict is PASS, OPEN or PARTIAL and it exits 0.
 signoff_step() {
-  local out=$1
-  shift
-  signoff run signoff/ussela_pnt.toml "$@" --out "$out" -j "$threads" | tee "$out.txt"
+  local config=$1
+  local out=$2
+  shift 2
+  signoff run "$config" "$@" --out "$out" -j "$threads" | tee "$out.txt"
   local status=${PIPESTATUS[0]}
   [ "$status" -eq 0 ] && tail -1 "$out.txt" | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"
 }
 
 mkdir -p build/signoff
 step model_tests python3 tests/model/run_model_tests.py
-step function signoff_step build/signoff/landing_function --only lock,design,bench,coverage,mutants
+step function signoff_step signoff/ussela_pnt.toml build/signoff/landing_function --only lock,design,bench,coverage,mutants
+step eco_source make eco_source
+step eco_function signoff_step eco/ussela_pnt.toml build/signoff/landing_eco_function --only lock,design,bench
 step engine_unit bash tests/engine_unit/run_engine_unit.sh build/engine_unit
 step engine_monitor bash tests/engine/run_engine_monitor.sh build/engine_monitor
 step buffer_monitor bash tests/buffers/run_buffer_monitor.sh build/buffer_monitor
 step flow_to_global_place make THREADS="$threads" flow_ci
-step early_signoff signoff_step build/signoff/landing_early --early build/flow/placed.odb
+step early_signoff signoff_step signoff/ussela_pnt.toml build/signoff/landing_early --early build/flow/placed.odb
 step floorplan_targets make THREADS="$threads" check_floorplan
 step spare_cells make THREADS="$threads" spare_check SPARE_ODB=build/flow/placed.odb
 

@@ -16,7 +16,7 @@ module four_state_tb;
   localparam int REPORT_LIMIT = 10;
   localparam real WATCHDOG_NS = 20000.0;
   localparam logic [11:0] ID = 12'h000;
-  localparam logic [31:0] ID_VALUE = 32'h504e_5401;
+  localparam logic [23:0] ID_PRODUCT = 24'h504e54;
 
   // Clocks
   logic core_clk = 0;
@@ -202,7 +202,8 @@ module four_state_tb;
     end
     if (csr_ack !== 1'b1) begin
       fail($sformatf("no acknowledge for a read of %h", address));
-    end else if (csr_rdata !== ID_VALUE) begin
+    end else if (^csr_rdata === 1'bx || csr_rdata[31:8] !== ID_PRODUCT) begin
+      // Bits 7:0 hold the revision, which a metal-only release raises
       fail($sformatf("ID reads %h", csr_rdata));
     end else begin
       $display("register read of %h returned %h after %0d reg_clk cycles", address, csr_rdata, waited);
