@@ -1019,13 +1019,117 @@ change that one of these kept items reports, each with its reason. A spare
 used in place keeps its cell and its location, so neither the base layers
 nor the placement report it, and an exception written for it would match
 nothing and fail the frozen check. A change that keeps the logic, such as a
-spare buffer put into one net, keeps ``logic`` as well. Release 1.2 tries the
+spare buffer put into one net, keeps ``logic`` as well. Release 1.2 tried the
 stage once, on a copy of its own build, with such a buffer in a long net of
-the worst setup path. That trial keeps the logic, so it uses no spare flop,
-no constant one and no RTL patch. A functional trial, such as the STATUS bit
-above through its patch and the equivalence check, is left to the release
-that makes a functional change, because release 1.2 keeps the function of
-release 1.1.
+the worst setup path. That trial kept the logic, so it used no spare flop,
+no constant one and no RTL patch. Release 1.3 makes the first functional
+change in this way (section Release 1.3 below).
+
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 is release 1.2 with two changes to the register file that
+software can see, made in the metal and via layers alone. STATUS bit 6,
+``history_overrun``, records the seventeenth symbol of a slot: a symbol that
+starts without ``in_slot_first`` while POSITION 19:16 is 15. Its symbol
+number wraps to 0 and its tap history overwrites that of the slot's first
+symbol, which the host could not tell before. The bit is sticky like the
+other error bits. ID bits 7:0 become the revision, 1 in releases 1.0 to 1.2
+and 2 from release 1.3, so ID reads 0x504E5402 and software can tell whether
+bit 6 exists. Every later metal-only release that software can see raises
+the revision. The interface specification of release 1.3 gives the bit, the
+cycle in which it sets and its place in the malformed-input and
+concurrent-requests tables.
+
+The head keeps release 1.2's RTL, model, bench, vectors and interface
+specification, so that make rebuilds release 1.2's database and the block's
+own sign-off still signs it off. Release 1.3's version of these files is the
+patch ``eco/release_1_3.patch``, which ``make eco_source`` applies to a copy
+in ``build/eco_source``. The copy's bench runs in the landing test, and its
+synthesis (``make eco_synth``) serves the equivalence check alone. Before
+the ECO touches the rebuilt database, the base check holds its DEF to the
+committed checksum of release 1.2's final DEF, built at eight threads.
+
+The ingress's start logic ends the block's worst register paths, so the ECO
+hangs no gate on it. The event is formed one cycle after the symbol starts,
+from register outputs only: the ingress's registered start strobe
+(``stream_first``), its registered slot start strobe and a spare flop that
+holds POSITION 19:16 == 15 each cycle. In RTL terms
+
+``symbol_fifteen <= position[19:16] == 15``
+
+``history_overrun = symbol_start & !slot_start & symbol_fifteen``
+
+``bit <= !reset & (history_overrun | (bit & !(status_write & wdata[6])))``
+
+where ``symbol_fifteen`` has no reset, because POSITION is reset to symbol
+0. The read multiplexer adds the bit to bit 6 of STATUS, and ID bits 1:0 read
+10 in place of 01. The flops and registers of release 1.2's netlist keep
+their inverted outputs, so the connection list taps the inverted nets where
+they exist.
+
+================  ==============  ===========  ================================================
+Term              Cluster         Cells        Connections
+================  ==============  ===========  ================================================
+Symbol 15         west 13         NOR3, INV,   NOR3 of the inverted tag symbol bits 27 to 29
+                                  NOR2, SDFH   (POSITION 16 to 18), inverted, NOR2 with bit 30
+                                               inverted, into the flop's D
+Host clear        west 13         NAND2, INV   The STATUS write strobe and write data bit 6
+Event             west 10         INV, NOR3    ``stream_first`` inverted, the slot start
+                                               strobe, the symbol 15 flop's QN
+Sticky bit        west 17         NOR2, OA21,  Hold term from the flop's QN and the clear,
+                                  SDFH         OR with the event, AND with the inverted core
+                                               reset, into D
+STATUS bit 6      west 17, 12     NOR3, XOR2   Address 0x002 decode (inverted), history_read
+                                               and the flop's QN into the NOR3. The XOR2 is cut
+                                               into read data bit 6 ahead of its register, since
+                                               every other source of that bit is 0 while STATUS
+                                               is selected
+ID bits 1:0       west 12         INV, AO21,   Address 0x000 decode (inverted): its inverse and
+                                  OA21         the inverse of history_read set bit 1 through the
+                                               AO21, and the OA21 clears bit 0
+================  ==============  ===========  ================================================
+
+The fix takes 16 cells of four clusters, all in the west region: six of
+west 13, two of west 10 and four each of west 17 and west 12. The flop of
+west 13 holds ``symbol_fifteen`` and that of west 17 holds the bit itself,
+so its QN is the bit's inverse. Both flops keep their clock, scan enable and
+place in their chains, and their QN nets gain the new loads beside the next
+flop's scan input. The read data registers load only through the read clock
+gate, whose enable is the read strobe and which stays closed in reset, so a
+term added ahead of them acts only in the cycle of a load. The address
+decodes that the list taps cover all twelve address bits. The connection list
+names the nets of release 1.2's final netlist that it taps.
+It cuts three nets, read data bits 0, 1 and 6 ahead of their registers, and
+taps seventeen: the inverted tag symbol bits (``net8523``, ``_005713_``,
+``_005714_``, ``_000675_``), the inverted start and slot start strobes
+(``_000667_``, ``_000669_``), the STATUS write strobe (``_057852_``), write
+data bit 6 (``net6305``), the inverted core reset (``net7819``), the
+inverted decodes of addresses 0x002 and 0x000 (``_025449_``, ``_024801_``),
+``history_read`` and its inverse (``_024811_``, ``net8466``, ``net8520``),
+and the three read data nets (``_016546_``, ``_016529_``, ``_016518_``).
+The farthest tap lies 18.7 um from its spare (the 0x002 decode), the others
+within 13.2 um, and the longest new net, the event, runs 41 um from west 10
+to west 17. Its path has more than 300 ps of setup slack at SS, so the
+detour costs nothing that matters. The ECO's timing report gives the setup
+and hold through every rewired pin and through the driver of every tapped
+net at SS, TT and FF. The release 1.3 run record gives those figures.
+
+Release 1.3 is signed off by ``eco/ussela_pnt.toml`` with the block's
+locked limits. Its frozen table starts at the rebuilt release 1.2 database
+and keeps the base layers, the placement, the clock tree, the pins, their
+order, the outline and the ports. It keeps neither the logic nor the
+netlist, since the function changes. The equivalence check proves the ECO's
+netlist against the patched copy's synthesis, the RTL check against the
+patched RTL, and the bench runs on the patched RTL and on the ECO's
+netlist. The detailed router rewrites neighbouring wires and clock trunks,
+which the frozen clock tree item does not compare, so ``make signoff`` runs
+every own check of the block on the ECO's database and on views built from
+it. The spare check reads the connection list and allows a used spare
+exactly its listed connections, and a mask report gives per GDS layer the
+shapes that differ from the base and the nets whose wires changed, clock
+nets apart. It fails when a base layer, a placed cell or a cell's content
+differs.
 
 Verification
 ------------
@@ -1073,4 +1177,6 @@ release 1.1 is frozen at commit 40e2fe1, the last change to ``rtl/`` before
 its first build from an empty folder, ``release-c``. From then on an RTL change needs a reason
 from a report, a review finding or a failing test, and its commit message
 gives that reason. Release 1.2 adds spare cells to the layout alone and keeps
-the RTL of release 1.1.
+the RTL of release 1.1. Release 1.3 changes the function through a patch on a
+copy of that RTL and a metal-only ECO (section Release 1.3), so the head's
+RTL stays frozen.

@@ -1,13 +1,19 @@
 # Release 1.3: STATUS bit 6 history_overrun and ID revision 2, from spare
 # and tie cells of release 1.2. Nets of release 1.2's final netlist:
-#   net8523, _005713_, _005714_, _000675_  ingress tag symbol bits 27..30, inverted (POSITION 19:16)
-#   _000667_, _000669_                     ingress stream_first and slot_start, inverted
-#   _057852_                               register file status write strobe
+#   net8523, _005713_, _005714_, _000675_  tag symbol bits 27 to 30 (POSITION 16 to 19), inverted
+#   _000667_, _000669_                     ingress stream_first and slot_start, inverted (flop QN)
+#   _057852_                               STATUS write strobe (write at address 0x002)
 #   net6305                                write data bit 6
 #   net7819                                core reset, inverted
-#   _025449_, _024801_                     register address 0x002 and 0x000, inverted
-#   _024811_, net8520                      history_read and its inverse
-#   _016546_, _016529_, _016518_           read data bits 6, 1 and 0 before their flops
+#   _025449_, _024801_                     address == 0x002 and address == 0x000, all 12 bits, inverted
+#   _024811_, net8466                      history_read (two buffered copies)
+#   net8520                                history_read, inverted
+#   _016546_, _016529_, _016518_           read data bits 6, 1 and 0 ahead of their registers,
+#                                          which load only through the read clock gate
+#   spare_west_13_flop_0_qn,               QN of the two spare flops, which also feed the next
+#   spare_west_17_flop_0_qn                flop's scan input in their chains
+# The flop spare_west_13_flop_0 holds symbol_fifteen and spare_west_17_flop_0
+# holds history_overrun. Both keep their clock, scan enable and chain.
 
 # Symbol 15 of the latest symbol started, one cycle late (west cluster 13)
 net eco_symbol_high

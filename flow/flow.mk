@@ -430,6 +430,19 @@ run_eco = FLOW_DIR=$(ECO_FLOW) FLOW_THREADS=$(THREADS) ECO_CHANGES=$(ECO_FLOW)/c
 
 .PHONY: eco_source eco_synth metal_eco eco_views metal_eco_trial
 
+# Timing of the ECO's start or result ($(1)) in both modes at every corner,
+# one session each. The first session on the result extracts its parasitics,
+# and the other five then run side by side.
+eco_report = FLOW_DIR=$(ECO_FLOW) FLOW_THREADS=2 ECO_CHANGES=$(ECO_FLOW)/changes.txt ECO_STATE=$(1) ECO_MODE=$$mode ECO_CORNER=$$corner \
+	$(OPENROAD) -no_init -no_splash -exit -threads 2 flow/metal_eco_report.tcl > $(ECO_FLOW)/logs/metal_eco_report_$(1)_$${mode}_$$corner.log 2>&1 \
+	|| { tail -20 $(ECO_FLOW)/logs/metal_eco_report_$(1)_$${mode}_$$corner.log; exit 1; }
+eco_reports = mode=func; corner=slow; $(eco_report); \
+	pids=""; \
+	for mode in func shift; do for corner in slow typical fast; do \
+		[ $$mode$$corner = funcslow ] || { ( $(eco_report) ) & pids="$$pids $$!"; }; \
+	done; done; \
+	for pid in $$pids; do wait $$pid || exit 1; done
+
 eco_source:
 	python3 eco/patched_source.py $(ECO_PATCH) $(ECO_SOURCE)
 
@@ -459,14 +472,10 @@ $(ECO_FLOW)/6_final.odb: $(FLOW_STAMPS)/metal_eco.sum
 	cp $(FLOW_DIR)/6_final.spef $(ECO_FLOW)/start.spef
 	cp $(FLOW_DIR)/scan_chains.txt $(ECO_FLOW)/scan_chains.txt
 	cp $(ECO_CHANGES) $(ECO_FLOW)/changes.txt
-	@for corner in slow typical fast; do \
-		$(call run_eco,ECO_STATE=start ECO_CORNER=$$corner,metal_eco_report,metal_eco_report_start_$$corner); \
-	done
+	@$(call eco_reports,start)
 	@$(call run_eco,,metal_eco,metal_eco)
-	@for corner in slow typical fast; do \
-		$(call run_eco,ECO_STATE=6_final ECO_CORNER=$$corner,metal_eco_report,metal_eco_report_final_$$corner); \
-	done
-	@cd $(ECO_FLOW)/reports && cat metal_eco.txt metal_eco_timing_start_slow.txt metal_eco_timing_6_final_slow.txt
+	@$(call eco_reports,6_final)
+	@cd $(ECO_FLOW)/reports && cat metal_eco.txt metal_eco_timing_start_func_slow.txt metal_eco_timing_6_final_func_slow.txt
 endif
 
 # The ECO's GDS, extracted timing, picture and hand-off views, made by this

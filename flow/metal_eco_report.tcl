@@ -1,8 +1,9 @@
-# Extracted timing of the metal-only ECO's start or result at one corner,
-# over the whole block, through every pin that the ECO rewired and through
-# the driver of every net that it tapped
+# Extracted timing of the metal-only ECO's start or result at one corner in
+# one mode, over the whole block, through every pin that the ECO rewired and
+# through the driver of every net that it tapped
 
 set corner $::env(ECO_CORNER)
+set mode $::env(ECO_MODE)
 set flow_corners [list $corner]
 source [file join [file dirname [info script]] setup.tcl]
 
@@ -20,7 +21,7 @@ if {![file exists $flow_dir/$state.spef]} {
 }
 read_spef $flow_dir/$state.spef
 set ::clock_tree_built 1
-read_flow_constraints 0
+read_flow_constraints 0 $mode
 
 # Pins of the connection list, and the nets that it taps: nets of the start
 # that gain a load and keep their driver
@@ -62,13 +63,13 @@ proc worst_slack {delay through} {
 
 set reports $flow_dir/reports
 file mkdir $reports
-set summary [open $reports/metal_eco_timing_${state}_$corner.txt w]
-puts $summary [format "%s %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps" $state $corner \
+set summary [open $reports/metal_eco_timing_${state}_${mode}_$corner.txt w]
+puts $summary [format "%s %s %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps" $state $mode $corner \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
   [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
 # Tie pins and open outputs carry no path and read as untimed.
-puts $summary [format "%-44s %10s %10s" "pin ($corner, ps)" setup hold]
+puts $summary [format "%-44s %10s %10s" "pin ($mode, $corner, ps)" setup hold]
 set timed_pins {}
 foreach name $rewired {
   set pin [get_pins -quiet $name]
@@ -99,7 +100,7 @@ close $summary
 
 if {[llength $timed_pins] > 0} {
   report_checks -path_delay max -through $timed_pins -group_path_count 20 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 1 > $reports/metal_eco_${state}_setup_$corner.rpt
+    -fields {slew cap fanout} -digits 1 > $reports/metal_eco_${state}_${mode}_setup_$corner.rpt
   report_checks -path_delay min -through $timed_pins -group_path_count 20 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 1 > $reports/metal_eco_${state}_hold_$corner.rpt
+    -fields {slew cap fanout} -digits 1 > $reports/metal_eco_${state}_${mode}_hold_$corner.rpt
 }
