@@ -21,3 +21,12 @@ build = "python3 tests/faults/mask_base_layer.py build/eco/flow/6_final.gds buil
 command = "python3 scripts/mask_report.py build/flow/6_final.gds build/flow/6_final.def build/eco/flow/6_final.gds build/eco/flow/6_final.def build/eco/flow/mask_fault.txt"
 says = "FAIL mask_report: base layers changed"
 needs = ["build/flow/6_final.gds", "build/flow/6_final.def", "build/eco/flow/6_final.gds", "build/eco/flow/6_final.def"]
+
+# Spare check, on the ECO's database with one more load moved onto a used
+# spare's output
+[[fault]]
+name = "spare_unlisted_connection"
+build = "openroad -no_init -no_splash -exit -threads 2 tests/faults/spare_unlisted_connection.tcl"
+command = "SPARE_ODB=build/eco/flow/6_final.odb SPARE_REFERENCE=build/flow/4_scan.odb SPARE_CHANGES=build/eco/flow/changes.txt openroad -no_init -no_splash -exit -threads 2 scripts/spare_check.tcl"
+says = "and the list does not connect it there"
+needs = ["build/eco/flow/6_final.odb", "build/eco/flow/changes.txt", "build/flow/4_scan.odb", "build/flow/scan_chains.txt"]

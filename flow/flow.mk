@@ -301,17 +301,20 @@ readback: $(READBACK_VIEWS) tests/integration/two_instances.v tests/integration/
 	exit $$status
 
 # Insertion delay and skew of core_clk in both modes at every corner on the
-# routed block, with the hand-off parasitics
+# routed block, with the hand-off parasitics, and the slew at every pin of
+# both clock trees by kind of pin
 CLOCK_ODB ?= $(FLOW_DIR)/6_final.odb
 CLOCK_REPORT_DIR ?= $(FLOW_DIR)/reports
 clock_report: $(CLOCK_ODB) $(HANDOFF_PROCESSES:%=$(HANDOFF_DIR)/ussela_pnt_%.spef)
 	@mkdir -p $(FLOW_LOGS) $(CLOCK_REPORT_DIR)
 	@status=0; for mode in func shift; do for process in $(HANDOFF_PROCESSES); do \
 		corner=$$(case $$process in SS) echo slow;; TT) echo typical;; FF) echo fast;; esac); \
+		rm -f $(CLOCK_REPORT_DIR)/clock_$${mode}_$$corner.txt $(CLOCK_REPORT_DIR)/clock_slew_$${mode}_$$corner.txt; \
 		CLOCK_ODB=$(CLOCK_ODB) CLOCK_CORNER=$$corner CLOCK_MODE=$$mode CLOCK_SPEF=$(HANDOFF_DIR)/ussela_pnt_$$process.spef \
-		CLOCK_REPORT=$(CLOCK_REPORT_DIR)/clock_$${mode}_$$corner.txt \
+		CLOCK_REPORT=$(CLOCK_REPORT_DIR)/clock_$${mode}_$$corner.txt CLOCK_SLEW_REPORT=$(CLOCK_REPORT_DIR)/clock_slew_$${mode}_$$corner.txt \
 		$(OPENROAD) -no_init -no_splash -exit scripts/clock_report.tcl > $(FLOW_LOGS)/clock_report_$${mode}_$$corner.log 2>&1 || status=1; \
-		cat $(CLOCK_REPORT_DIR)/clock_$${mode}_$$corner.txt 2>/dev/null || tail -3 $(FLOW_LOGS)/clock_report_$${mode}_$$corner.log; \
+		cat $(CLOCK_REPORT_DIR)/clock_$${mode}_$$corner.txt $(CLOCK_REPORT_DIR)/clock_slew_$${mode}_$$corner.txt 2>/dev/null \
+			|| tail -3 $(FLOW_LOGS)/clock_report_$${mode}_$$corner.log; \
 	done; done; exit $$status
 
 # Clock window of each SRAM from its own paths at SS and FF, and the timer's
@@ -388,17 +391,18 @@ check_floorplan: $(CHECK_ODB)
 	@tail -1 $(FLOW_LOGS)/check_floorplan.log
 
 # Spare cells of SPARE_ODB against the scan stage's database that made them,
-# and against the connection list SPARE_CHANGES of a metal-only ECO
+# and against SPARE_CHANGES, the connection list of a metal-only ECO
 SPARE_ODB ?= $(FLOW_DIR)/6_final.odb
 SPARE_REFERENCE ?= $(FLOW_DIR)/4_scan.odb
 SPARE_CHANGES ?=
+SPARE_REPORT ?= $(FLOW_DIR)/reports/spare_check.txt
 .PHONY: spare_check
-spare_check: $(SPARE_ODB) $(SPARE_REFERENCE)
-	@mkdir -p $(FLOW_LOGS) $(FLOW_DIR)/reports
-	@rm -f $(FLOW_DIR)/reports/spare_check.txt; \
-	SPARE_ODB=$(SPARE_ODB) SPARE_REFERENCE=$(SPARE_REFERENCE) SPARE_CHANGES=$(SPARE_CHANGES) SPARE_REPORT=$(FLOW_DIR)/reports/spare_check.txt \
-	$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) scripts/spare_check.tcl > $(FLOW_LOGS)/spare_check.log 2>&1; \
-	status=$$?; cat $(FLOW_DIR)/reports/spare_check.txt 2>/dev/null || tail -5 $(FLOW_LOGS)/spare_check.log; exit $$status
+spare_check: $(SPARE_ODB) $(SPARE_REFERENCE) flow/spares.tcl $(SPARE_CHANGES)
+	@mkdir -p $(dir $(SPARE_REPORT))
+	@rm -f $(SPARE_REPORT); \
+	SPARE_ODB=$(SPARE_ODB) SPARE_REFERENCE=$(SPARE_REFERENCE) SPARE_CHANGES=$(SPARE_CHANGES) SPARE_REPORT=$(SPARE_REPORT) \
+	$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) scripts/spare_check.tcl > $(SPARE_REPORT:.txt=.log) 2>&1; \
+	status=$$?; cat $(SPARE_REPORT) 2>/dev/null || tail -5 $(SPARE_REPORT:.txt=.log); exit $$status
 
 SLVT_CHECK_ODB ?= $(FLOW_DIR)/placed.odb
 slvt_share: $(SLVT_CHECK_ODB)

@@ -1,9 +1,11 @@
-# Insertion delay and skew of core_clk at one corner and mode, against the specification's limits. Run in openroad:
+# Insertion delay and skew of core_clk at one corner and mode, against the specification's limits,
+# and the slew at every pin of both clock trees. Run in openroad:
 #   CLOCK_ODB=build/flow/6_final.odb CLOCK_CORNER=slow CLOCK_MODE=func openroad -no_init -exit scripts/clock_report.tcl
 # CLOCK_CORNER is slow, typical or fast. CLOCK_SPEF gives extracted
 # parasitics, else they are estimated from the global routes or the
 # placement. CLOCK_MAX_INSERTION and CLOCK_MAX_SKEW (ps) override the limits
-# of 350 and 80 ps.
+# of 350 and 80 ps. CLOCK_SLEW_REPORT takes the slew table, which stays out
+# of CLOCK_REPORT so that the insertion report keeps its own lines.
 
 foreach name {CLOCK_ODB CLOCK_CORNER} {
   if {![info exists ::env($name)]} {
@@ -116,6 +118,144 @@ if {[info exists ::env(CLOCK_REPORT)]} {
   puts $report [join $lines "\n"]
   close $report
 }
+
+# Clock tree pins
+# Both trees are walked from their ports through buffers, inverters, clock
+# gates and the clock mux down to the clock pins of registers, lockup latches
+# and SRAMs. The clock mux is known by its wrapper's instance name. A clock
+# gate whose output reaches an SRAM is counted apart, since it drives the
+# macro's large clock pin.
+set kinds {
+  "clock mux input" "clock mux output" "buffer input" "buffer output" "inverter input" "inverter output"
+  "clock gate CLK" "clock gate GCLK" "SRAM clock gate CLK" "SRAM clock gate GCLK"
+  "lockup latch CLK" "register CLK" "SRAM clk"
+}
+# The tree builder uses inverters only as dummy loads on this block, so
+# inverter outputs may be absent.
+set optional_kinds {"inverter output" other}
+set tree_pins [dict create]
+set tree_members [dict create]
+set sram_gates [dict create]
+foreach clock {core_clk reg_clk} {
+  set port [[ord::get_db_block] findBTerm $clock]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    error "no port $clock"
+  }
+  set pending [list [list [get_nets [[$port getNet] getName]] ""]]
+  set seen_nets [dict create]
+  set members [dict create]
+  while {[llength $pending]} {
+    lassign [lindex $pending 0] net gate
+    set pending [lrange $pending 1 end]
+    if {[llength $net] == 0 || [dict exists $seen_nets [get_full_name $net]]} continue
+    dict set seen_nets [get_full_name $net] 1
+
+    foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+      set cell [get_cells -of_objects $pin]
+      set next ""
+      set output_kind ""
+      if {[get_property $cell is_memory]} {
+        set kind [expr {[get_property $pin is_register_clock] ? "SRAM clk" : "other"}]
+        if {$kind eq "SRAM clk" && $gate ne ""} {
+          dict set sram_gates $gate 1
+        }
+      } elseif {[get_property $cell is_clock_gate]} {
+        set kind [expr {[get_property $pin lib_pin_name] eq "CLK" ? "clock gate CLK" : "other"}]
+        set output_kind "clock gate GCLK"
+        set next [get_full_name $cell]
+      } elseif {[get_property $cell is_buffer]} {
+        set kind "buffer input"
+        set output_kind "buffer output"
+        set next $gate
+      } elseif {[get_property $cell is_inverter]} {
+        set kind "inverter input"
+        set output_kind "inverter output"
+        set next $gate
+      } elseif {[get_property $pin is_register_clock]} {
+        set kind [expr {[regexp {^(DLL|DHL)} [get_property $cell ref_name]] ? "lockup latch CLK" : "register CLK"}]
+      } elseif {[string match *clock_mux* [get_full_name $cell]]} {
+        set kind "clock mux input"
+        set output_kind "clock mux output"
+        set next $gate
+      } else {
+        set kind "other"
+      }
+      dict set tree_pins [get_full_name $pin] [list $pin $kind [get_full_name $cell]]
+      dict set members [get_full_name $pin] 1
+      if {$output_kind eq "" || $kind eq "other"} continue
+      foreach output [get_pins -of_objects $cell -filter "direction==output"] {
+        # An unconnected output, such as a dummy load's, gives no net or NULL.
+        set output_net [get_nets -quiet -of_objects $output]
+        if {[llength $output_net] == 0 || $output_net eq "NULL"} continue
+        dict set tree_pins [get_full_name $output] [list $output $output_kind [get_full_name $cell]]
+        dict set members [get_full_name $output] 1
+        lappend pending [list $output_net $next]
+      }
+    }
+  }
+  if {[dict size $members] == 0} {
+    error "no clock tree below the port $clock"
+  }
+  dict set tree_members $clock [dict size $members]
+}
+
+# Slew by kind
+# The worst of rise and fall at the pin, in the session's corner.
+set slews [dict create]
+foreach kind [concat $kinds other] {
+  dict set slews $kind {}
+}
+dict for {name entry} $tree_pins {
+  lassign $entry pin kind cell
+  if {[dict exists $sram_gates $cell]} {
+    set kind [string map {"clock gate" "SRAM clock gate"} $kind]
+  }
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew eq "INF" || $slew eq "-INF"} {
+    error "$name has no slew"
+  }
+  dict lappend slews $kind [list $slew $name]
+}
+
+set slew_lines {}
+lappend slew_lines [format "clock pin slew in %s mode at %s, parasitics from %s, %d pins (core_clk tree %d, reg_clk tree %d)" \
+  $mode $corner $parasitics [dict size $tree_pins] [dict get $tree_members core_clk] [dict get $tree_members reg_clk]]
+lappend slew_lines [format "%-20s %6s %8s %8s  %s" kind pins "mean ps" "worst ps" "worst pin"]
+set empty {}
+foreach kind [concat $kinds other] {
+  set entries [dict get $slews $kind]
+  if {[llength $entries] == 0} {
+    if {$kind ne "other"} {
+      lappend slew_lines [format "%-20s %6d %8s %8s  %s" $kind 0 - - -]
+    }
+    if {$kind ni $optional_kinds} {
+      lappend empty $kind
+    }
+    continue
+  }
+  set sum 0.0
+  foreach entry $entries {
+    set sum [expr {$sum + [lindex $entry 0]}]
+  }
+  lassign [lindex [lsort -real -decreasing -index 0 $entries] 0] worst worst_pin
+  lappend slew_lines [format "%-20s %6d %8.1f %8.1f  %s" $kind [llength $entries] [expr {$sum / [llength $entries]}] $worst $worst_pin]
+}
+foreach line $slew_lines {
+  puts $line
+}
+
+if {[info exists ::env(CLOCK_SLEW_REPORT)]} {
+  set report [open $::env(CLOCK_SLEW_REPORT) w]
+  puts $report [join $slew_lines "\n"]
+  close $report
+}
+set problems {}
 if {$failures > 0} {
-  error "core_clk misses $failures limits in $mode mode at $corner"
+  lappend problems "core_clk misses $failures limits in $mode mode at $corner"
+}
+if {[llength $empty] > 0} {
+  lappend problems "no clock tree pin of the kinds [join $empty {, }]"
+}
+if {[llength $problems] > 0} {
+  error [join $problems "\n"]
 }

@@ -1,15 +1,17 @@
-# Spare cells of a database held to the scan stage's database that made them. Run in openroad:
+# Spare cells of a database held to the scan stage's database that made them, and to the
+# connection list of a metal-only ECO. Run in openroad:
 #   SPARE_ODB=build/flow/6_final.odb SPARE_REFERENCE=build/flow/4_scan.odb openroad -no_init -exit scripts/spare_check.tcl
 # SPARE_CHAINS names the chain list (scan_chains.txt beside the reference),
-# SPARE_REACH the specification's reach from a flop to a spare of each kind
-# (15 um), and SPARE_REPORT a file that takes a copy of the output.
+# SPARE_CHANGES the ECO's connection list, and SPARE_REPORT a file that
+# takes a copy of the output.
 
 source [file join [file dirname [info script]] .. flow spare_regions.tcl]
 
 set odb [expr {[info exists ::env(SPARE_ODB)] ? $::env(SPARE_ODB) : "build/flow/6_final.odb"}]
 set reference [expr {[info exists ::env(SPARE_REFERENCE)] ? $::env(SPARE_REFERENCE) : "build/flow/4_scan.odb"}]
 set chains [expr {[info exists ::env(SPARE_CHAINS)] ? $::env(SPARE_CHAINS) : [file join [file dirname $reference] scan_chains.txt]}]
-set reach [expr {[info exists ::env(SPARE_REACH)] ? $::env(SPARE_REACH) : 15.0}]
+set changes [expr {[info exists ::env(SPARE_CHANGES)] ? $::env(SPARE_CHANGES) : ""}]
+set settings [file join [file dirname [info script]] .. flow spares.tcl]
 
 set lines {}
 set failures 0
@@ -51,13 +53,26 @@ proc place_text {inst} {
 }
 
 # Inputs
-foreach file [list $odb $reference $chains] {
+set inputs [list $odb $reference $chains $settings]
+if {$changes ne ""} {
+  lappend inputs $changes
+}
+foreach file $inputs {
   if {![file exists $file]} {
     fail "cannot run: $file is missing"
     finish ""
   }
 }
 say "spare cells of $odb against $reference"
+
+# Reach, as the scan stage placed the clusters for it
+set stream [open $settings]
+set found [regexp -line {^set spare_reach ([0-9]+(?:\.[0-9]+)?)\s*$} [read $stream] -> reach]
+close $stream
+if {!$found} {
+  fail "cannot run: $settings sets no spare_reach"
+  finish ""
+}
 
 set reference_db [odb::dbDatabase_create]
 odb::read_db $reference_db $reference
@@ -88,6 +103,51 @@ foreach inst [$reference_block getInsts] {
 if {[dict size $spares] == 0} {
   fail "cannot run: the reference holds no spare cells"
   finish ""
+}
+
+# Connection list
+# Each pin that the list names ends on the net of its last line, or on none
+# for a disconnect, as the ECO stage applies the lines in order. A spare that
+# the list names is used.
+set listed [dict create]
+set new_nets {}
+set used [dict create]
+if {$changes ne ""} {
+  set stream [open $changes]
+  set line_number 0
+  foreach line [split [read $stream] "\n"] {
+    incr line_number
+    set words [regexp -inline -all {\S+} [regsub {#.*} $line ""]]
+    if {[llength $words] == 0} continue
+    lassign $words command first second
+    switch -- "$command [llength $words]" {
+      "net 2" {
+        lappend new_nets $first
+      }
+      "connect 3" {
+        dict set listed $first $second
+      }
+      "disconnect 2" {
+        dict set listed $first ""
+      }
+      default {
+        fail "cannot run: line $line_number of $changes is no net, connect or disconnect: $line"
+        finish ""
+      }
+    }
+  }
+  close $stream
+  if {[dict size $listed] == 0} {
+    fail "cannot run: $changes connects no pin"
+    finish ""
+  }
+  foreach pin_path [dict keys $listed] {
+    set instance [string range $pin_path 0 [expr {[string last / $pin_path] - 1}]]
+    if {[dict exists $spares $instance]} {
+      dict set used $instance 1
+    }
+  }
+  say "connection list $changes: pins [dict size $listed], new nets [llength $new_nets], spares used [dict size $used]"
 }
 
 # Cluster contents
@@ -293,6 +353,43 @@ proc chain_neighbours {name} {
   return [list $source $sink]
 }
 
+# A used flop keeps its chain, and its output net gains the loads that the
+# list connects. From the output to the successor's scan input, every load
+# must be the successor, a buffer or delay cell that leads to it (added for
+# hold), or a pin that the list connects to that net.
+proc chain_loads {name sink} {
+  global block listed
+  set reached 0
+  set pending [list [[[$block findInst $name] findITerm QN] getNet]]
+  for {set depth 0} {$depth < 64 && [llength $pending]} {incr depth} {
+    set next {}
+    foreach net $pending {
+      if {$net eq "NULL"} continue
+      foreach bterm [$net getBTerms] {
+        fail "port [$bterm getName] is on net [$net getName] of the chain from $name/QN to $sink"
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [iterm_name $iterm]
+        set inst [$iterm getInst]
+        if {$load eq $sink} {
+          set reached 1
+        } elseif {[dict exists $listed $load] && [dict get $listed $load] eq [$net getName]} {
+          continue
+        } elseif {[single_stage $inst] && ![string match INV* [[$inst getMaster] getName]] && [drives [output_net $inst] $sink]} {
+          lappend next [output_net $inst]
+        } else {
+          fail "$load is on net [$net getName] of the chain from $name/QN to $sink, and the list does not connect it there[reference_text $load]"
+        }
+      }
+    }
+    set pending $next
+  }
+  if {!$reached} {
+    fail "$name/QN does not reach $sink, its successor in the chain list"
+  }
+}
+
 proc net_of {block source} {
   if {[regexp {^port (.*)$} $source -> port]} {
     set bterm [$block findBTerm $port]
@@ -303,7 +400,33 @@ proc net_of {block source} {
   return [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm $pin] getNet]}]
 }
 
+proc find_iterm {block pin_path} {
+  set slash [string last / $pin_path]
+  set inst [$block findInst [string range $pin_path 0 [expr {$slash - 1}]]]
+  if {$slash < 1 || $inst eq "NULL"} {
+    return NULL
+  }
+  return [$inst findITerm [string range $pin_path [expr {$slash + 1}] end]]
+}
+
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc net_text {net} {
+  return [expr {$net eq "NULL" ? "no net" : "net [$net getName]"}]
+}
+
+# The pin's net in the reference, for a fault's message
+proc reference_text {pin_path} {
+  global reference_block
+  set iterm [find_iterm $reference_block $pin_path]
+  return [expr {$iterm eq "NULL" ? "" : " ([net_text [$iterm getNet]] in the reference)"}]
+}
+
 # Placement and connections of each spare
+# Pins that the list names are held to it below. The others are held to the
+# scan stage's connections: tie, clock, scan enable and chain.
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[string match spare_* $name] && ![dict exists $spares $name]} {
@@ -339,8 +462,9 @@ foreach name [lsort [dict keys $spares]] {
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
     set pin [[$iterm getMTerm] getName]
+    if {[dict exists $listed $name/$pin]} continue
     set net [$iterm getNet]
-    set net_name [expr {$net eq "NULL" ? "no net" : "net [$net getName]"}]
+    set net_name [net_text $net]
     if {$kind eq "tielo" || ($kind ne "flop" && [$iterm isInputSignal]) || ($kind eq "flop" && $pin eq "D")} {
       if {$net eq "NULL" || $net ne $tie} {
         fail "$name/$pin is on $net_name, not on $tie_name"
@@ -351,11 +475,11 @@ foreach name [lsort [dict keys $spares]] {
       }
     } elseif {$pin eq "CLK"} {
       if {![dict exists $tree_pins $name/CLK]} {
-        fail "$name/CLK is on $net_name, which is not on the core_clk tree"
+        fail "$name/CLK is on $net_name, which is not on the core_clk tree[reference_text $name/CLK]"
       }
     } elseif {$pin eq "SE"} {
       if {![from_scan_enable $net]} {
-        fail "$name/SE is on $net_name, which is not driven from scan_en"
+        fail "$name/SE is on $net_name, which is not driven from scan_en[reference_text $name/SE]"
       }
     }
   }
@@ -363,18 +487,51 @@ foreach name [lsort [dict keys $spares]] {
     fail "$name is not in the scan chains of $chains"
   } elseif {$kind eq "flop"} {
     lassign [chain_neighbours $name] source sink
-    if {![drives [net_of $block $source] $name/SI]} {
-      fail "$name/SI is not driven from $source, its predecessor in the chain list"
+    if {![dict exists $listed $name/SI] && ![drives [net_of $block $source] $name/SI]} {
+      fail "$name/SI is on [net_text [[$inst findITerm SI] getNet]], not driven from $source, its predecessor in the chain list[reference_text $name/SI]"
     }
-    if {![drives [[$inst findITerm QN] getNet] $sink]} {
-      fail "$name/QN does not reach $sink, its successor in the chain list"
+    if {![dict exists $listed $name/QN]} {
+      chain_loads $name $sink
+    }
+  }
+}
+
+# Listed connections
+# Each pin that the list names is on its listed net, or open for a
+# disconnect, and a net that the list makes holds only the pins listed onto it.
+dict for {pin_path net_name} $listed {
+  set iterm [find_iterm $block $pin_path]
+  if {$iterm eq "NULL"} {
+    fail "$pin_path of the list is no pin of the database"
+    continue
+  }
+  set net [$iterm getNet]
+  if {$net_name eq "" && $net ne "NULL"} {
+    fail "$pin_path is on [net_text $net], the list leaves it open"
+  } elseif {$net_name ne "" && ($net eq "NULL" || [$net getName] ne $net_name)} {
+    fail "$pin_path is on [net_text $net], the list puts it on net $net_name"
+  }
+}
+foreach net_name $new_nets {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    fail "net $net_name of the list is missing"
+    continue
+  }
+  foreach bterm [$net getBTerms] {
+    fail "port [$bterm getName] is on net $net_name, which the list makes"
+  }
+  foreach iterm [$net getITerms] {
+    set pin_path [iterm_name $iterm]
+    if {![dict exists $listed $pin_path] || [dict get $listed $pin_path] ne $net_name} {
+      fail "$pin_path is on net $net_name, and the list does not connect it there[reference_text $pin_path]"
     }
   }
 }
 
 # Tie nets
-# A tie net holds its cluster's spare inputs, the flops' data inputs and the
-# tie cell's output, and nothing else.
+# A tie net holds its cluster's spare inputs, the flops' data inputs, the
+# tie cell's output and the pins that the list ties there, and nothing else.
 dict for {tie_name cluster} $tie_nets {
   set tie [$block findNet $tie_name]
   if {$tie eq "NULL"} {
@@ -390,6 +547,7 @@ dict for {tie_name cluster} $tie_nets {
   foreach iterm [$tie getITerms] {
     set name [[$iterm getInst] getName]
     set pin [[$iterm getMTerm] getName]
+    if {[dict exists $listed $name/$pin] && [dict get $listed $name/$pin] eq $tie_name} continue
     set own [expr {[dict exists $spares $name] && [dict get $spares $name cluster] eq $cluster}]
     set kind [expr {$own ? [dict get $spares $name kind] : ""}]
     if {!$own || ($kind eq "tielo" && ![$iterm isOutputSignal]) \
@@ -465,6 +623,29 @@ say [format "%-9s %8d %s %7d %12d %14d" total [dict get $totals clusters] [join 
 say "Spares count by the region in their names, placed cells by location (taps and fill left out)."
 if {[dict size $strays]} {
   say "Spares placed outside the region of their name: [join [lmap {cluster count} [lsort -stride 2 $strays] {string cat "$count of $cluster"}] ", "]."
+}
+
+# Spares left
+say ""
+say "spares left for later fixes, by the region in their names"
+say [format "%-9s %s %7s" region [join [lmap kind $kinds {format %5s $kind}]] spares]
+set left_totals [lmap kind $kinds {expr 0}]
+foreach row $region_names {
+  set counts [lmap kind $kinds {expr 0}]
+  dict for {name spare} $spares {
+    if {[dict get $spare region] eq $row && ![dict exists $used $name]} {
+      set index [lsearch $kinds [dict get $spare kind]]
+      lset counts $index [expr {[lindex $counts $index] + 1}]
+      lset left_totals $index [expr {[lindex $left_totals $index] + 1}]
+    }
+  }
+  say [format "%-9s %s %7d" $row [join [lmap count $counts {format %5d $count}]] [tcl::mathop::+ {*}$counts]]
+}
+say [format "%-9s %s %7d" total [join [lmap count $left_totals {format %5d $count}]] [tcl::mathop::+ {*}$left_totals]]
+if {[dict size $used] == 0} {
+  say "No spare is used."
+} else {
+  say "Used as the list gives: [join [lsort [dict keys $used]] {, }]."
 }
 
 # Reach
@@ -599,4 +780,4 @@ if {!$routed} {
 }
 
 say ""
-finish "[dict size $spares] spares in [dict size $clusters] clusters, every region within [format %.1f $reach] um$access_summary"
+finish "[dict size $spares] spares in [dict size $clusters] clusters, [dict size $used] used as listed, every region within [format %.1f $reach] um$access_summary"
