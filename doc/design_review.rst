@@ -569,3 +569,105 @@ fixes.
        wires changed, clock nets apart.
      - The release 1.3 run record, with its clock figures and views from
        the ECO's database
+
+A fresh review of release 1.3, given only the requirements, the patched
+interface specification, this specification and the connection list, worked
+the event against the malformed-input rows near symbol 15, each reset alone
+around the event and the clear, scan shift through the used spare flops,
+gate-level simulation from a random start, the ID and bit 6 on every
+address, hold at FF and setup at SS on the new paths. Its findings follow.
+Where a finding rested on a fact of the netlist that the reviewer could not
+see, the fact is given with the check that settles it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The XOR2 on read data bit 6 would toggle the bit every cycle if the
+       read data register held its value through a feedback path, since
+       that path would then see the register's own output with the added
+       term still true.
+     - High
+     - None needed. The read data registers load only through the read
+       clock gate, whose enable is the read strobe and which stays closed
+       in reset, so the added terms act only in a load cycle. The
+       specification now says so.
+     - ``equiv`` of the ECO's sign-off (the gate is proved as an enable),
+       and the STATUS reads of the new case on the ECO's netlist in
+       ``gatesim``
+   * - V2
+     - ``net8466`` was not named in the connection list's header, and its
+       polarity decides ID bit 0 (0x504E5403 if it were the inverse).
+     - High
+     - The header names it as a buffered copy of ``history_read``.
+     - The ID reads of the patched bench on the ECO's netlist, and
+       ``equiv``
+   * - V3
+     - The address decodes' width was not given. A partial decode would
+       also change HISTORY_STATUS, HISTORY_MASK or unused addresses.
+     - Medium
+     - The header and the specification state that both decodes cover all
+       twelve address bits.
+     - ``equiv`` of every read data bit's next state over all addresses
+   * - V4
+     - Setup through the read data bits and through the tapped drivers
+       had no figure, and the 0x002 decode is tapped 18.7 um from its
+       spare, beyond the 15 um reach.
+     - Medium
+     - The reach places the spares and does not bound a fix. The ECO's
+       timing report gives setup and hold through every rewired pin and
+       every tapped driver, before and after, in both modes at SS, TT and
+       FF, and the release 1.3 record gives them.
+     - The ECO's timing report, and ``slack`` and ``record`` of the ECO's
+       sign-off
+   * - V5
+     - The bench was not said to cover the bit, and some cases were
+       missing: a stray ``in_slot_first`` inside symbol 15, seventeen
+       symbols after a core reset without a slot start, and a write of bit
+       6 to every other writable register.
+     - Medium
+     - The new case of the registers run holds the cases of U3 and these
+       three.
+     - The registers run on the patched RTL and on the ECO's netlist, each
+       addition seen to fail on a wrong RTL
+   * - V6
+     - The clear against the event was given in core cycles only, which a
+       bench at the ports cannot see.
+     - Low
+     - The interface specification gives the window at the ports as well.
+     - The registers run's calibrated clear in the event's cycle and one
+       cycle later
+   * - V7
+     - The two spare flops' QN nets were used without being named.
+     - Low
+     - The header names them as chain nets that gain loads.
+     - The spare check with the connection list, and the scan shift on the
+       ECO's netlist
+   * - V8
+     - The equivalence check had no stated register map for the two spare
+       flops.
+     - Low
+     - The specification states which flop holds which register and its
+       polarity. The check matches them unaided.
+     - ``equiv`` and ``rtl`` of the ECO's sign-off
+   * - V9
+     - The cell count was wrong (14 against 16).
+     - Low
+     - Corrected to 16.
+     - The spare check's count of used spares
+   * - V10
+     - The ECO's timing report covered the functional mode only, while
+       shift mode times front-end paths into the new gates on core_clk.
+     - Low
+     - The report runs in both modes.
+     - The ECO's timing report in shift mode at SS, TT and FF
+
+The review found no fault in the event's response to the malformed-input
+rows, in either reset alone or both together, in scan shift through the two
+flops, or in a random start once the core reset has acted.

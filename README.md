@@ -107,7 +107,7 @@ numpy.
 
 | Command | What it does |
 |---|---|
-| `make test` | The landing test: model tests, `signoff --only lock,design,bench,coverage,mutants`, the engine and buffer monitors, the flow through placement, `signoff --early` on the placed database, the floorplan and scan check and the spare check. `.ci/run` calls it. |
+| `make test` | The landing test: model tests, `signoff --only lock,design,bench,coverage,mutants`, the bench of release 1.3's patched copy (`signoff run eco/ussela_pnt.toml --only lock,design,bench`), the engine and buffer monitors, the flow through placement, `signoff --early` on the placed database, the floorplan and scan check and the spare check. `.ci/run` calls it. |
 | `make cases` | Writes the test vectors in `tests/cases/` from the reference model |
 | `make model_test` | The reference model's own tests |
 | `make place` | Synthesis, floorplan, power grid, scan with the spare cells, and placement under `build/flow/` |
@@ -115,14 +115,17 @@ numpy.
 | `make gds`, `make handoff` | The GDS, and the hand-off views under `build/handoff/`: GDS, LEF, netlist, SPEF and Liberty at SS, TT and FF, SDC of both modes at each corner with resolved port delays, timing reports per mode and corner |
 | `make handoff_commit` | Copies the built LEF and the nominal, late and early Liberty into `handoff/`, which sign-off holds to the built ones |
 | `make readback` | Reads the hand-off LEF and Liberty into OpenROAD with two instances of the block, timed with the hand-off budgets at each corner, then the late and early views in one instance, held to the block's own port slack |
-| `make signoff` | Builds whatever is out of date, runs `signoff run` and beside it the project's own checks: clock insertion and skew in both modes at SS, TT and FF, the SRAM clock window, the pair skew, SLVT share, floorplan and scan targets, the spare check, scan shift through every chain, the four-state reset simulation and the read-back with the model comparison. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. |
+| `make signoff` | Signs off release 1.2's database as make rebuilds it (`make signoff_base`) and then release 1.3, the metal-only ECO on a copy of it (`make signoff_eco`). Each part runs `signoff run` and beside it the project's own checks on its own database and views: clock insertion, skew and the slew at every clock-tree pin in both modes at SS, TT and FF, the SRAM clock window, the pair skew, SLVT share, floorplan and scan targets, the spare check, scan shift through every chain, the four-state reset simulation on the RTL and on the netlist, and the read-back with the model comparison. The base part adds the base check, and the ECO part the mask report. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` from the block's run, `ECO_SIGNOFF_FLAGS=--record` from release 1.3's. |
 | `make engine_unit` | The arithmetic engine alone against vectors from the reference model's arithmetic |
 | `make engine_monitor` | Every bench run with a monitor bound into the block that checks the engine's grant, the order of the passes and the tap queue's latency |
 | `make sram_window`, `make pair_skew` | Each SRAM clock's window from its own paths at SS and FF, and the timer's skew of related register pairs at SS; both also run in `make signoff` |
 | `make buffer_monitor` | Every bench run with a monitor that holds each symbol buffer's reads and writes to the output beats |
 | `make cluster_limit_proof` | SBY proof that no cluster accumulator of a correlator can saturate, and the unclamped copy that must fail |
-| `make spare_check` | Every spare of `SPARE_ODB` against the scan stage's database: place, size, ties, clock, scan, reach by region and kind, and pin access on a routed block; also runs in `make signoff` |
-| `make metal_eco_trial`, `make metal_eco` | The trial's connection list (a spare buffer into the worst setup path), and a metal-only ECO from a connection list on a copy of a build, with its own sign-off by `eco/ussela_pnt.toml` |
+| `make spare_check` | Every spare of `SPARE_ODB` against the scan stage's database: place, size, ties, clock, scan, reach by region and kind, pin access on a routed block, and with `SPARE_CHANGES` exactly the connections of a connection list; also runs in `make signoff` |
+| `make eco_source`, `make eco_synth` | Release 1.3's sources in `build/eco_source` (the head's with `eco/release_1_3.patch` applied), and their synthesis for the equivalence check |
+| `make base_check` | The rebuilt release 1.2 DEF against the committed checksum `eco/release_1_2.def.sha256` |
+| `make metal_eco`, `make eco_views`, `make mask_report` | Release 1.3: the connection list `eco/release_1_3.connections` applied to a copy of the base in `build/eco`, with its timing through every rewired pin before and after; the ECO's GDS, extracted timing, picture and hand-off views; and the shapes and wires that differ from the base |
+| `make metal_eco_trial` | The connection list of release 1.2's trial (a spare buffer into the worst setup path), written to `ECO_TRIAL_CHANGES` |
 | `make power_sources` | Writes the bump feed points for the static drop from the power grid |
 
 `build/` holds every generated file. The flow stages run again when the
