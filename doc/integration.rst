@@ -410,7 +410,24 @@ Register map
 The register port and its registers are given in the interface
 specification, sections Register handshake, Registers, Tap history and
 Concurrent requests. The host must reset its register master with
-``reg_rst_n`` (section Resets above).
+``reg_rst_n`` (section Resets above). Release 1.3 changes two registers,
+and its interface specification (``doc/interface.rst`` of the copy that
+``make eco_source`` writes) gives them in full.
+
+==========  =======  ==============================  ==============================
+Register    Address  Releases 1.0 to 1.2             Release 1.3
+==========  =======  ==============================  ==============================
+ID          0x000    0x504E5401                      0x504E5402, bits 7:0 are the
+                                                     revision
+STATUS      0x002    Bit 6 reads 0                   Bit 6 ``history_overrun``,
+                                                     sticky, write 1 to clear
+==========  =======  ==============================  ==============================
+
+Software reads the revision in ID bits 7:0 before it uses STATUS bit 6.
+``history_overrun`` is set by the seventeenth symbol of a slot (a symbol that
+starts without ``in_slot_first`` while POSITION holds symbol 15), whose tap
+history overwrites that of the slot's first symbol. Every later metal-only
+release that software can see raises the revision.
 
 Known limits
 ------------
