@@ -1110,10 +1110,31 @@ inverted decodes of addresses 0x002 and 0x000 (``_025449_``, ``_024801_``),
 and the three read data nets (``_016546_``, ``_016529_``, ``_016518_``).
 The farthest tap lies 18.7 um from its spare (the 0x002 decode), the others
 within 13.2 um, and the longest new net, the event, runs 41 um from west 10
-to west 17. Its path has more than 300 ps of setup slack at SS, so the
-detour costs nothing that matters. The ECO's timing report gives the setup
-and hold through every rewired pin and through the driver of every tapped
-net at SS, TT and FF. The release 1.3 run record gives those figures.
+to west 17. The reach of 15 um places the spares and does not bound a fix,
+whose paths are judged by their slack. The ECO's timing report gives the
+setup and hold through every rewired pin and through the driver of every
+tapped net in both modes at SS, TT and FF, before and after the change. On
+the ECO's database (run ``eco-13a``, functional mode, 5% OCV) the five
+endpoints of the change read:
+
+==============================  ==========================  ==========================
+Endpoint                        Setup at SS / TT / FF (ps)  Hold at SS / TT / FF (ps)
+==============================  ==========================  ==========================
+Symbol 15 flop, D               696.2 / 782.9 / 828.5       79.5 / 45.7 / 24.6
+Sticky bit flop, D              357.4 / 548.5 / 646.7       95.7 / 64.9 / 40.5
+Read data bit 6, D              255.7 / 484.1 / 605.0       88.2 / 59.9 / 45.8
+Read data bit 1, D              268.2 / 470.9 / 581.7       81.7 / 53.2 / 36.9
+Read data bit 0, D              292.7 / 495.0 / 606.6       76.8 / 49.6 / 34.3
+==============================  ==========================  ==========================
+
+Release 1.2 read 322.3, 309.0 and 337.0 ps of setup at SS on read data bits
+6, 1 and 0, so the XOR2 and its detour cost bit 6 66.6 ps. The worst path
+through any tapped net's driver outside the change is the core reset's, at
++317.2 ps (unchanged), and the block's worst setup path (+35.9 ps at SS) and
+hold path (+8.8 ps at FF) lie elsewhere. The two spare flops' QN nets keep
+19.8 and 22.9 ps of hold at FF into their chain successors. In shift mode the
+read data registers are not clocked and the new flops' paths keep more than
+5 ns of setup and the same hold as above.
 
 Release 1.3 is signed off by ``eco/ussela_pnt.toml`` with the block's
 locked limits. Its frozen table starts at the rebuilt release 1.2 database
