@@ -316,26 +316,76 @@ For example, a spare buffer is put ahead of two loads of net ``n1`` by
    connect load_a/A eco_buffer
    connect load_b/B eco_buffer
 
-The ECO is built and signed off by
+Release 1.3 is such a fix. Its connection list,
+``eco/release_1_3.connections``, rewires 16 spares of four west clusters
+(section Release 1.3 of the specification). The stage copies release 1.2's
+database, its extracted parasitics and its chain list into ``build/eco/flow``,
+times the copy in both modes at SS, TT and FF, rewires the cells, takes up
+the wires of every touched net (37 nets in release 1.3) and routes them
+again, and times the result on newly extracted parasitics. The detailed
+router walks the whole die even for a few nets, which took 25 minutes and
+29 GB of memory at eight threads (run ``eco-13a``), so it must not run
+beside another routing run on a 48 GB machine. A fix is timed for hold at
+FF on the endpoints that it touches, and a spare buffer or the cluster's
+inverters serve as delay where hold needs it.
 
-::
+Release 1.3 changes the masks of M1 to M6 and V1 to V5 and no other layer.
+The project's mask report compared its GDS and DEF with release 1.2's (run
+``signoff-i``): every base layer, every placed cell and every cell's content
+are unchanged, and the wires of 70 nets changed. Of these, 37 are the nets
+that the stage took up, 14 are clock nets whose wires the router rewrote
+beside them (the ``core_clk`` and ``reg_clk`` trunks among them), and 19 are
+other neighbours.
 
-   make metal_eco ECO_CHANGES=fix.txt ECO_FROM=build/flow ECO_DIR=build/eco
+=====  ===========  ========  =====================================
+Layer  Shapes       Shapes    Area added / removed (um2)
+       added        removed
+=====  ===========  ========  =====================================
+M1     151          139       0.060 / 0.055
+V1     151          139       0.049 / 0.045
+M2     1,233        1,066     3.137 / 2.868
+V2     581          479       0.188 / 0.155
+M3     1,328        1,028     6.721 / 6.088
+V3     218          128       0.094 / 0.055
+M4     449          246       4.590 / 2.142
+V4     56           16        0.032 / 0.009
+M5     89           28        3.712 / 1.573
+V5     2            1         0.002 / 0.001
+M6     4            2         0.154 / 0.047
+=====  ===========  ========  =====================================
 
-which copies the signed-off database, its extracted parasitics and the
-synthesized netlist into ``build/eco/flow``, times the copy at SS and FF,
-rewires the cells, takes up the wires of every touched net and routes them
-again, times the result on newly extracted parasitics, streams the GDS and
-runs sign-off with the ECO's own configuration, ``eco/ussela_pnt.toml``. That
-configuration includes the block's locked limits and its modes. Its frozen
-table holds the base layers, the placement, the pins, the outline and the
-logic to the copied database. A fix that changes the function drops
-``logic`` from that list and gives ``equiv`` the resynthesized netlist. The
-detailed router walks the whole die even for a few nets, which takes about
-40 minutes and 27 GB of memory on four threads, so it must not run beside
-another routing run on a 48 GB machine. A fix is timed for hold at FF on the
-endpoints that it touches, and a spare buffer or the cluster's inverters
-serve as delay where hold needs it.
+The fix used 16 of the 1,261 spares, all in the west. The spares left for
+later fixes, from the spare check of the same run, are
+
+===========  ======  ======  ======  ======  ======  ======  ======
+Region       Spares  INV     NAND2   NOR2    NOR3    AO21    OA21
+                     left    left    left    left    left    left
+===========  ======  ======  ======  ======  ======  ======  ======
+West         673     102     52      51      50      52      51
+Corner       104     16      8       8       8       8       8
+Middle band  468     72      36      36      36      36      36
+Total        1,245   190     96      95      94      96      95
+===========  ======  ======  ======  ======  ======  ======  ======
+
+with 95 spare flops and 97 or 96 of every other kind. Clusters west 10, 12,
+13 and 17 near the register file have lost the kinds that release 1.3
+used, so a later fix there takes those kinds from a neighbouring cluster.
+
+Rebuilding the releases
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The head rebuilds release 1.2 and release 1.3 together. In a fresh checkout
+with an empty ``build/``, ``make -j4 THREADS=8 handoff`` builds release 1.2's
+database and views (95 minutes on 15 cores in run ``release-g``), and
+``make THREADS=8 signoff`` then signs off release 1.2, applies the ECO and
+signs off release 1.3, whose views it writes to ``build/eco/handoff``. The
+base check stops the ECO unless the rebuilt DEF equals release 1.2's
+signed-off DEF. The synthesis stamp holds the thread count and the
+checkout's absolute path, so a build repeats exactly only at eight threads,
+and a build made in one checkout synthesizes again when used from another
+(the later stages then find their inputs unchanged and stop at the
+floorplan). Release 1.3's views are committed in ``handoff/release_1_3``,
+release 1.2's in ``handoff/``.
 
 Timing model
 ------------

@@ -630,6 +630,35 @@ the first flop of each chain, and the global route's estimates overstate
 them, so the ECO stage repairs them on the routed block's extracted
 parasitics (run record Scan-input hold on estimated and extracted wires).
 
+Clock-pin slew beyond the registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command holds the register clock pins to 60 ps of slew at TT,
+and the SDC sets no transition limit on the clock paths, so no check judges
+the other pins of the trees. The project's clock report gives the slew at
+every pin of both trees by kind (the clock mux, tree buffers and inverters,
+clock gates, the SRAM clock gates, the lockup latch, registers and SRAM
+clock pins) in each mode at SS, TT and FF. The tree buffers' own output
+edges are 1.34 times slower at SS than at TT (57.3 against 42.8 ps in
+release 1.2), so 60 ps at TT corresponds to 80 ps at SS. The next release
+that changes the base layers builds both trees to 80 ps at SS at every pin.
+Release 1.3 keeps release 1.2's tree, and two kinds of pin read above that
+limit at SS in both releases, beside the register pins:
+
+=====================================  ===========  ===========  =========================================
+Kind                                   SS (ps)      TT (ps)      Worst pin
+=====================================  ===========  ===========  =========================================
+SRAM clock gate CLK                    82.4         74.9         ``u_layer1_buffer2.u_clock_gate.u_cell``
+Tree buffer input                      80.9         73.1         ``clkbuf_leaf_36_core_clk``
+Register CLK                           60.6         42.5         ``layer[0].u_tracker.state_q[0][13]``
+=====================================  ===========  ===========  =========================================
+
+This stays an open item of release 1.3, with the figures of its release run
+in the sign-off report. The SRAM clock gates hang on upper tree nets chosen
+for their arrival (section Clock tree), which are long at those gates, and
+the next base-layer release gives each of them a tree buffer of its own
+near the gate.
+
 Power grid
 ----------
 
