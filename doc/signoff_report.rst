@@ -13,12 +13,14 @@ flow's own reports, by the command below::
    python3 scripts/signoff_report.py --run NAME --commit SHA
 
 which writes the tables and the figures that the integration notes use. The
-flow's own reports that the tables read are those of the build that the run
-signed off, run ``release-f`` (built at commit 58793d7 and from its ECO
-stage on at f9df2f8), the release build of release 1.2. The reports of
-release 1.0 (run ``release-1.0`` on build ``release-b``) and release 1.1
-(run ``release-1.1d`` on build ``release-d``) stand at commits 6208c03 and
-89a84ea. The command
+run signed off release 1.3 with the ECO's configuration,
+``eco/ussela_pnt.toml``, on the ECO's database, run ``eco-13a`` (the
+connection list of release 1.3 applied to ``release-g``, release 1.2 rebuilt
+from an empty folder), and the flow's own reports that the tables read are
+those of the ECO's folder. The reports of release 1.0 (run ``release-1.0``
+on build ``release-b``), release 1.1 (run ``release-1.1d`` on build
+``release-d``) and release 1.2 (run ``release-1.2`` on build ``release-f``)
+stand at commits 6208c03, 89a84ea and f9ba0e3. The command
 fails on a line of a report that it cannot parse and on a report that lacks a
 section. A figure that the run did not produce is written as "not reported",
 and the command then lists it and exits with an error unless
@@ -208,31 +210,39 @@ removed.
    :end-before: .. end open_items
 
 The project's own read-back of the hand-off views is not a check of the
-command, so it is not in the table. On build ``release-f`` it passed at SS,
-TT and FF: the late and early Liberty views read no interface more than
-0.3 ps better than the block in one instance, and the pair of abutted
-instances, whose shared clock buffer delays the clock by about 7 ps against
-the budgets, kept 24.7 ps of hold at the scan inputs at FF.
+command, so it is not in the table. On the ECO's views of ``eco-13a`` it
+passed at SS, TT and FF: the late and early Liberty views read no interface
+more than 0.4 ps better than the block in one instance.
 
-The project's spare check is not a check of the command either. On the final
-database of ``release-f`` it found the 1,261 spares of the scan stage in 97
-clusters, each unmoved, unresized, fixed and on its ties, clock, scan enable
-and chain, and every flop of the three regions within the reach of 15 um of
-a spare of each kind. It read an access point for the router at each of
-4,074 spare pins: 3,007 connected pins hold their own in the routed database,
-826 open outputs share their cell's pin access class with a connected pin,
-and the other 241 got one from the router's pin access run in the check's own
-session.
+The project's spare check is not a check of the command either. On the ECO's
+database it found the 1,261 spares of the scan stage in 97 clusters, the 16
+that release 1.3's connection list uses on exactly their listed connections,
+and every other spare unmoved, unresized, fixed and on its ties, clock, scan
+enable and chain. Every flop of the three regions lies within the reach of
+15 um of a spare of each kind, used spares included. It read an access point
+for the router at each of 4,074 spare pins.
 
-===========  ========  ======  ============  ===========================
-Region       Clusters  Spares  Flops         Farthest flop from a spare
-                               (by origin)   of any kind (um)
-===========  ========  ======  ============  ===========================
-West         53        689     5,910         14.1
-Corner       8         104     609           13.0
-Middle band  36        468     2,817         13.5
-Channels     0         0       169           31.9, not held to the reach
-===========  ========  ======  ============  ===========================
+===========  ========  ======  ====  ============  ===========================
+Region       Clusters  Spares  Left  Flops         Farthest flop from a spare
+                                     (by origin)   of any kind (um)
+===========  ========  ======  ====  ============  ===========================
+West         53        689     673   5,910         14.1
+Corner       8         104     104   609           13.0
+Middle band  36        468     468   2,817         13.5
+Channels     0         0       0     169           31.9, not held to the reach
+===========  ========  ======  ====  ============  ===========================
+
+The project's mask report compared the ECO's GDS and DEF with release 1.2's
+rebuilt database: no base layer, placed cell or cell content changed, the
+masks of M1 to M6 and V1 to V5 changed, and the wires of 70 nets changed, 14
+of them clock nets.
+
+The project's clock report gives the slew at every pin of both trees. The
+SRAM clock gates' CLK pins read up to 82.4 ps at SS and 74.9 ps at TT, and
+the tree buffers' inputs up to 80.9 ps at SS, above the 80 ps at SS that the
+next base-layer release builds to (specification, section Clock-pin slew
+beyond the registers). The command judges register clock pins alone, at
+42.5 ps at TT. This is open in release 1.3, whose base layers are frozen.
 
 The pending list gives each open item's figure and reason:
 
