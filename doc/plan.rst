@@ -1119,6 +1119,31 @@ ID bits 1:0       west 12         INV, AO21,   Address 0x000 decode (inverted): 
                                                AO21, and the OA21 clears bit 0
 ================  ==============  ===========  ================================================
 
+Each used spare, with the nearest pin of the farthest existing net that it
+joins (Manhattan distance between cell centres on the final database of
+release 1.2), is
+
+==========================  =========  ===============================================  ========
+Spare                       Cell       Joins                                            Distance
+==========================  =========  ===============================================  ========
+``spare_west_13_nor3_0``    NOR3x2     Tag symbol bits 27 to 29                         7.8 um
+``spare_west_13_inv_0``     INVx2      The NOR3 (within the cluster)                    0.7 um
+``spare_west_13_nor2_0``    NOR2x2     Tag symbol bit 30                                2.2 um
+``spare_west_13_flop_0``    SDFHx2     The NOR2 (within the cluster)                    0.4 um
+``spare_west_13_nand2_0``   NAND2x2    STATUS write strobe, write data bit 6            13.2 um
+``spare_west_13_inv_1``     INVx2      The NAND2 (within the cluster)                   0.6 um
+``spare_west_10_inv_0``     INVx2      Slot start strobe                                13.1 um
+``spare_west_10_nor3_0``    NOR3x2     Start strobe, the symbol 15 flop in west 13      27.6 um
+``spare_west_17_nor2_0``    NOR2x2     Its flop, the clear from west 13                 16.3 um
+``spare_west_17_oa21_0``    OA21x2     Inverted core reset, the event from west 10      41.2 um
+``spare_west_17_flop_0``    SDFHx2     The OA21 (within the cluster)                    1.5 um
+``spare_west_17_nor3_0``    NOR3x2     Address 0x002 decode, ``history_read``           18.7 um
+``spare_west_12_xor2_0``    XOR2x2     Read data bit 6, the NOR3 in west 17             15.5 um
+``spare_west_12_inv_0``     INVx2      Address 0x000 decode                             1.6 um
+``spare_west_12_ao21_0``    AO21x2     Read data bit 1, inverted ``history_read``       8.7 um
+``spare_west_12_oa21_0``    OA21x2     Read data bit 0, ``history_read``                8.9 um
+==========================  =========  ===============================================  ========
+
 The fix takes 16 cells of four clusters, all in the west region: six of
 west 13, two of west 10 and four each of west 17 and west 12. The flop of
 west 13 holds ``symbol_fifteen`` and that of west 17 holds the bit itself,
@@ -1157,7 +1182,34 @@ Read data bit 0, D              292.7 / 495.0 / 606.6       76.8 / 49.6 / 34.3
 ==============================  ==========================  ==========================
 
 Release 1.2 read 322.3, 309.0 and 337.0 ps of setup at SS on read data bits
-6, 1 and 0, so the XOR2 and its detour cost bit 6 66.6 ps. The worst path
+6, 1 and 0, so the XOR2 and its detour cost bit 6 66.6 ps. Through the driver
+of each tapped net, which covers its old loads and its new branch, the
+report reads (functional mode, release 1.2 in parentheses at SS):
+
+===========================  ================================  ==========================
+Tapped net                   Setup at SS / TT / FF (ps)        Hold at SS / TT / FF (ps)
+===========================  ================================  ==========================
+``net8523``                  561.7 (572.7) / 679.0 / 741.5     118.4 / 76.5 / 51.2
+``_005713_``                 594.4 (618.1) / 704.5 / 762.7     59.9 / 40.6 / 27.3
+``_005714_``                 584.0 (611.6) / 698.3 / 759.5     60.1 / 42.2 / 29.3
+``_000675_``                 634.4 (653.5) / 731.5 / 783.3     79.5 / 45.7 / 24.6
+``_000667_``                 737.8 (770.0) / 803.4 / 836.2     89.8 / 58.7 / 40.1
+``_000669_``                 521.2 (538.0) / 648.6 / 717.0     55.9 / 38.5 / 26.3
+``_057852_``                 422.0 (510.9) / 588.2 / 680.6     268.2 / 191.4 / 146.7
+``net6305``                  615.4 (642.3) / 736.5 / 799.4     untimed
+``net7819``                  317.2 (317.5) / 499.5 / 592.7     390.4 / 275.3 / 208.2
+``_025449_``                 388.1 (414.6) / 566.1 / 666.9     untimed
+``_024801_``                 395.2 (436.4) / 579.8 / 683.6     untimed
+``_024811_``                 323.6 (330.2) / 485.3 / 572.0     85.4 / 57.0 / 43.1
+``net8466``                  551.5 (561.2) / 673.8 / 736.0     152.3 / 101.3 / 73.5
+``net8520``                  517.8 (518.2) / 644.8 / 711.4     82.2 / 54.4 / 41.3
+``_016546_``                 255.7 (322.3) / 484.1 / 605.0     123.8 / 82.7 / 59.2
+``_016529_``                 268.2 (309.0) / 470.9 / 581.7     81.7 / 53.2 / 36.9
+``_016518_``                 292.7 (337.0) / 495.0 / 606.6     76.8 / 49.6 / 34.3
+===========================  ================================  ==========================
+
+Hold is untimed where the net starts at a register of the register port's
+front end, whose paths into the core are bounded by maximum delays. The worst path
 through any tapped net's driver outside the change is the core reset's, at
 +317.2 ps (unchanged), and the block's worst setup path (+35.9 ps at SS) and
 hold path (+8.8 ps at FF) lie elsewhere. The two spare flops' QN nets keep
