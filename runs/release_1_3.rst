@@ -135,6 +135,14 @@ and the planted faults passed 14 of 14, ``release_1_2_rtl``,
 ``base_cell_moved``, ``mask_base_layer`` and ``spare_unlisted_connection``
 among them. It renewed ``runs/signoff.csv`` with release 1.3's figures.
 
+The release run (``release-1.3``), ``signoff run eco/ussela_pnt.toml
+--release --out build/signoff/release13 -j 8`` from a second clone at
+commit c3945fd on the same build, took 3,049 s and read::
+
+    SIGNOFF PASS ussela_pnt: 32 passed; not applicable: antenna, levels
+
+with the record check comparing 18 figures against the renewed file.
+
 The own checks on the ECO read:
 
 - mask report: base layers, placed instances and cells unchanged; masks
@@ -142,8 +150,9 @@ The own checks on the ECO read:
   (the ``core_clk`` and ``reg_clk`` trunks among them);
 - spare check: 1,261 spares in 97 clusters, 16 used as listed, 1,245 left,
   every region within 15.0 um, 4,074 spare pins with an access point;
-- clock report: insertion 274.9 / 214.9 / 187.6 ps and skew 54.5 / 43.2 /
-  41.5 ps at SS / TT / FF in both modes over 9,527 sinks, as release 1.2;
+- clock report: insertion 274.9 / 214.9 / 187.7 ps and skew 54.5 / 43.2 /
+  41.6 ps at SS / TT / FF in both modes over 9,527 sinks (release 1.2: 0.1 ps
+  less at FF);
   the SRAM clock gates' CLK pins at 82.4 / 74.9 / 74.4 ps of slew and the
   tree buffers' inputs at 80.9 / 73.1 / 72.5 ps;
 - SRAM window: every SRAM inside its window, 15.5 to 33.8 ps ahead at SS;
@@ -165,8 +174,8 @@ Setup, functional, SS / TT / FF            +34.6 / +185.7 / +260.7 ps   +35.9 / 
 Hold, functional, SS / TT / FF             +18.1 / +12.0 / +8.7 ps      +18.4 / +12.3 / +8.8 ps
 Hold, shift mode, SS / TT / FF             +9.7 / +12.0 / +8.7 ps       +10.1 / +12.3 / +8.8 ps
 Accumulator loops, SS / TT / FF            +155.2 / +394.3 / +525.2 ps  the same
-Insertion, SS / TT / FF (both modes)       274.9 / 214.9 / 187.6 ps     the same
-Skew over every sink, SS / TT / FF         54.5 / 43.2 / 41.5 ps        the same
+Insertion, SS / TT / FF (both modes)       274.9 / 214.9 / 187.6 ps     274.9 / 214.9 / 187.7 ps
+Skew over every sink, SS / TT / FF         54.5 / 43.2 / 41.5 ps        54.5 / 43.2 / 41.6 ps
 Clock-pin slew, registers, TT              42.5 ps                      42.5 ps
 Power on the workload, SS                  23.2 mW                      23.2 mW
 Static drop, worse rail                    1.14% (7.2 mV)               1.14% (7.2 mV)

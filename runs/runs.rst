@@ -33,6 +33,8 @@ spare-c     (none)   global     +18.5     0.0       +15.0 FF   0
 spare-d     58793d7  placement  +94.5     0.0       +19.1                       26,545
 release-e   58793d7  detailed   +35.1     0.0       +10.0 FF   0         0 (1)  27,336
 release-f   f9df2f8  detailed   +34.6     0.0       +8.7 FF    0         0 (1)  27,336
+release-g   9ecde07  detailed   +34.6     0.0       +8.7 FF    0         0 (1)  27,336
+eco-13a     ab55222  metal ECO  +35.9     0.0       +8.8 FF    0         0 (1)  27,336
 ==========  =======  =========  ========  ========  =========  ========  =====  ==========
 
 (1) Router markers. Sign-off's own DRC of the GDS is given in the record.
@@ -77,6 +79,11 @@ signoff-h     cc15a1c   release-f      +34.6       +8.7        PASS, 30 passed, 
 release-1.2   f9ba0e3   release-f      +34.6       +8.7        PASS, 31 passed (release run)
 eco-trial-a   cc15a1c   ECO on         -12.6       +8.8        FAIL: slack and record; frozen
                         release-f                              passed (Metal-only ECO trial)
+signoff-i     584eb40   release-g      +34.6       +8.7        PASS, 31 passed; every own script
+                                                               passed (release 1.2 rebuilt)
+signoff-i     584eb40   eco-13a        +35.9       +8.8        PASS, 31 passed, record written;
+                                                               every own script passed (release 1.3)
+release-1.3   c3945fd   eco-13a        +35.9       +8.8        PASS, 32 passed (release run)
 ============  ========  =============  ==========  ==========  =======================================
 
 Records:
@@ -108,4 +115,6 @@ Records:
   ``signoff-g``, ``release-f``, ``signoff-h``, ``release-1.2``); the bench
   runs ``mutants-12a`` to ``buffers-12b`` are in the record Mutant survivors
 - Metal-only ECO trial (``eco-trial-a``)
+- Release 1.3, a functional metal-only ECO on release 1.2 (``release-g``,
+  ``eco-13a``, ``signoff-i``, ``release-1.3``)
 

@@ -8,71 +8,83 @@ every tone of the delayed symbol. It is hardened as one flat ASAP7 block,
 `ussela_pnt`, at 1.0 GHz, with six 256x256 symbol buffers and one 256x64 tap
 store.
 
-![Routed block of release 1.2, run release-f](runs/pictures/release_1_2.png)
+![Routed block of release 1.3, run eco-13a](runs/pictures/release_1_3.png)
 
-Release 1.2 is the signed-off release. It keeps the function, the netlist,
-the outline, the macro places and the pins of release 1.1 and adds 1,261
-spare cells in 97 clusters for fixes in the metal layers alone, with a
-metal-only ECO stage that was tried once on a copy of the build. The table
-gives each target of the specification with the figures of the release
-builds of 1.2 and 1.1 and the check that measured them. The runs are listed
-in the project's table of runs, and the run records of both releases give
-every figure per mode and corner.
+Release 1.3 is the signed-off release. It is release 1.2 with two changes
+that software can see, made in the metal and via layers alone from 16 of
+its 1,261 spare cells: STATUS bit 6 `history_overrun` records the
+seventeenth symbol of a slot, and ID reads 0x504E5402, whose bits 7:0 are
+the revision. Its base layers, cells, places, clock tree cells, pins and
+outline are release 1.2's. The head keeps release 1.2's RTL, model, bench
+and vectors, so that make rebuilds release 1.2's database. Release 1.3's
+sources are those files with the patch `eco/release_1_3.patch` applied, and
+its layout is the connection list `eco/release_1_3.connections` applied to a
+copy of the rebuilt database. The table gives each target of the specification with the
+figures of the release builds of 1.3 and 1.2 and the check that measured
+them. The runs are listed in the project's table of runs, and the run
+records of both releases give every figure per mode and corner.
 
-| Target | Limit | release-f (1.2) | release-d (1.1) | Check |
+| Target | Limit | eco-13a (1.3) | release-f (1.2) | Check |
 |---|---|---|---|---|
-| core_clk setup at SS, 5% OCV, 30 ps uncertainty | >= 0 ps | +34.6 ps (+185.7 ps at TT, +260.7 ps at FF) | +52.9 ps (+247.0, +312.3 ps) | sign-off, slack |
-| Hold, every mode and corner, 8 ps uncertainty | >= 0 ps | +8.7 ps (both modes at FF) | +9.8 ps | sign-off, slack |
-| Accumulator loops, worst slack | >= 0 ps, no exception | +155.2 / +394.3 / +525.2 ps at SS / TT / FF | +124.5 / +372.0 / +509.2 ps | final report |
-| core_clk insertion delay, every mode | <= 350 ps | 274.9 / 214.9 / 187.6 ps | 271.0 / 214.6 / 186.1 ps | own clock report |
-| core_clk skew over every sink, every mode | <= 80 ps | 54.5 / 43.2 / 41.5 ps, both modes, 97 spare flops among the sinks | 57.9 / 49.9 / 46.6 ps | own clock report |
-| SRAM clocks against their paths | inside each SRAM's window, SS and FF | 15.5 to 33.8 ps ahead at SS, all inside | 20.3 to 34.7 ps, all inside | own SRAM window script |
-| Clock-pin slew | <= 60 ps | 42.5 ps | 41.4 ps | sign-off, clocks |
-| Static IR drop per rail at SS | <= 3% | 1.14% (7.2 mV), 36 bump feed points | 1.79% (11.3 mV) | sign-off, ir |
-| Power on the workload at SS | grid sized for 100 mW | 23.2 mW | 22.7 mW | sign-off, power |
+| core_clk setup at SS, 5% OCV, 30 ps uncertainty | >= 0 ps | +35.9 ps (+186.9 ps at TT, +260.8 ps at FF) | +34.6 ps (+185.7, +260.7 ps) | sign-off, slack |
+| Hold, every mode and corner, 8 ps uncertainty | >= 0 ps | +8.8 ps (both modes at FF) | +8.7 ps | sign-off, slack |
+| New paths of the ECO, setup at SS and hold at FF | well above +15 ps at SS | +255.7 ps at SS (read data bit 6), +24.6 ps at FF (symbol 15 flop) | none | ECO timing report |
+| Accumulator loops, worst slack | >= 0 ps, no exception | +155.2 / +394.3 / +525.2 ps at SS / TT / FF | the same | final report |
+| core_clk insertion delay, every mode | <= 350 ps | 274.9 / 214.9 / 187.7 ps | 274.9 / 214.9 / 187.6 ps | own clock report |
+| core_clk skew over every sink, every mode | <= 80 ps | 54.5 / 43.2 / 41.6 ps, both modes, 97 spare flops among the sinks | 54.5 / 43.2 / 41.5 ps | own clock report |
+| SRAM clocks against their paths | inside each SRAM's window, SS and FF | 15.5 to 33.8 ps ahead at SS, all inside | the same | own SRAM window script |
+| Clock-pin slew, registers | <= 60 ps at TT | 42.5 ps | 42.5 ps | sign-off, clocks |
+| Clock-pin slew, every pin of both trees | 80 ps at SS from the next base-layer release | 82.4 ps (SRAM clock gates), 80.9 ps (tree buffer inputs), 60.6 ps (registers) | the same | own clock report |
+| Static IR drop per rail at SS | <= 3% | 1.14% (7.2 mV), 36 bump feed points | the same | sign-off, ir |
+| Power on the workload at SS | grid sized for 100 mW | 23.2 mW | 23.2 mW | sign-off, power |
 | DRC, LVS, routing | clean | 0 violations, LVS passes, 0 router markers | the same | sign-off |
-| SLVT share | <= 28% | 0.25% (clock tree buffers) | 0.23% | own SLVT script |
-| Die area | <= 52,200 um2 | 47,560 um2 (203.9 x 233.3 um) | 47,560 um2 | sign-off, goals |
-| Utilization, cells, taps and macros over the core | 54% at the start | 58.6% routed | 58.2% | final report |
+| Base layers against release 1.2 | unchanged | unchanged; masks M1 to M6 and V1 to V5 change, 70 nets rerouted (14 clock) | | own mask report, sign-off frozen |
+| SLVT share | <= 28% | 0.25% (clock tree buffers) | the same | own SLVT script |
+| Die area | <= 52,200 um2 | 47,560 um2 (203.9 x 233.3 um) | the same | sign-off, goals |
+| Utilization, cells, taps and macros over the core | 54% at the start | 58.6% routed | the same | final report |
 | Ingress stall cycles, workload | 0 | 0 | 0 | sign-off, bench |
 | Drain cycles, workload | <= 8,920 | 6,971 | 6,971 | sign-off, bench |
-| Bench runs on the RTL and both netlists | all pass | 12 of 12, gate simulation 24 of 24 | the same | sign-off |
+| Bench runs on the RTL and both netlists | all pass | 12 of 12 with the history overrun case, gate simulation 24 of 24 | 12 of 12, 24 of 24 | sign-off |
 | Coverage | >= 90% of lines and branches | 99.9% of lines, 99.2% of branches | the same | sign-off |
-| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | 26 of 30, 20 of 20 | sign-off |
-| Placed cells | about 49,000 | 67,991 (66,730 without the spares and their ties) | 66,410 | sign-off, own spare check |
-| Spare cells | every flop of the west, the corner and the band within 15 um of each kind | 1,261 in 97 clusters, farthest flop 14.1 um; 4,074 spare pins with an access point | none | own spare check |
-| Hand-off read-back | no negative slack, late and early views not optimistic | passes; views at most 0.3 ps better than the block; scan inputs +36.3 ps of hold at FF | passes | own read-back |
+| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | 27 of 30, 20 of 20 | sign-off |
+| Placed cells | about 49,000 | 67,991 (66,730 without the spares and their ties) | the same | sign-off, own spare check |
+| Spare cells | every flop of the west, the corner and the band within 15 um of each kind | 16 used as listed, 1,245 left; farthest flop 14.1 um | 1,261, farthest flop 14.1 um | own spare check |
+| Hand-off read-back | no negative slack, late and early views not optimistic | passes; views at most 0.4 ps better than the block | passes, 0.3 ps | own read-back |
 
 ## Status
 
-Release 1.2 is the signed-off release (section Releases). Its build
-`release-f` was made from an empty folder at commit 58793d7 (the first
-build, `release-e`) and its ECO stage and later stages again at f9df2f8. Its
-whole sign-off run (`signoff-h`, commit cc15a1c) reads SIGNOFF PASS
-ussela_pnt: 30 passed; not applicable: frozen, antenna, levels, record, and
-every project script passed beside it. Its release run (`release-1.2`,
-commit f9ba0e3) reads SIGNOFF PASS ussela_pnt: 31 passed; not applicable: frozen, antenna, levels.
+Release 1.3 is the signed-off release (section Releases). Release 1.2's
+database was rebuilt from an empty folder in a fresh clone at commit 9ecde07
+(`release-g`, 95 minutes), and its DEF equals release 1.2's signed-off DEF
+(the base check) with all ten committed views equal. The ECO (`eco-13a`)
+rewired 16 spares and routed 37 nets again, with no cell added, moved or
+resized. One `make THREADS=8 signoff` (`signoff-i`, commit 584eb40, 83
+minutes) read SIGNOFF PASS ussela_pnt: 31 passed for release 1.2 and SIGNOFF
+PASS ussela_pnt: 31 passed; not applicable: antenna, levels, record for
+release 1.3, with every project script passing on each database. The
+release run of release 1.3 (`release-1.3`, commit c3945fd, 3,049 s) reads
+SIGNOFF PASS ussela_pnt: 32 passed; not applicable: antenna, levels.
+Figures that rest on the SRAMs' typical-only Liberty are estimates, and DRC
+runs on a sample of the die's windows, as the sign-off report states.
 
-The first build, `release-e`, failed the sign-off command's clock-pin slew
-on one spare flop that the tree builder had left at the end of an 80 um
-wire (76.2 ps at TT against 60). The ECO stage now gives such a register a
-tree buffer of its own (release 1.2 record).
+Open items:
 
-Setup at SS is 18.3 ps and the worst hold 1.1 ps below release 1.1's. The
-setup path runs from `out_ready`, where the global route stage's hold repair
-put a delay cell of 87.6 ps at SS; the register paths kept +71.3 ps in
-`release-e`. Both
-causes are in the release 1.2 record. The metal-only ECO trial
-(`eco-trial-a`, a spare buffer into the worst path) kept every base layer,
-cell and place and the logic, and missed setup at SS by 12.6 ps, as its
-record explains. Figures that rest on the SRAMs'
-typical-only Liberty are estimates, and DRC runs on a sample of the die's
-windows, as the sign-off report states.
-
-The signoff mutant check counts mutants 0, 3 and 22 as survivors. Mutant 0
-and 22 cannot be reached from the ports (a proof and a bound in the mutant
-record), and mutant 3 changes only an idle buffer's enable, which the
-project's buffer monitor catches outside the command.
+- The worst setup path at SS (+35.9 ps) runs from `out_ready`, where the
+  global route stage's hold repair of release 1.2 put a delay cell
+  (`hold13065`, HB4xp67, 87.6 ps at SS). It leaves +44.2 ps of hold at FF
+  there and takes 18.3 ps of the setup margin that release 1.1 had. Release
+  1.3 keeps it, since its base layers are frozen. A later base-layer release
+  would repair that hold with the smallest delay that meets its margin, or
+  with a lower hold margin at that port alone, and recover about 18 ps.
+- The SRAM clock gates' CLK pins (82.4 ps at SS) and the tree buffers'
+  inputs (80.9 ps) exceed the 80 ps at SS that the next base-layer release
+  builds both trees to (specification, section Clock-pin slew beyond the
+  registers). No check of the sign-off command judges them.
+- The signoff mutant check counts mutants 3 and 22 of the patched copy as
+  survivors (0, 3 and 22 in release 1.2). Mutant 22 cannot be reached from
+  the ports (a bound in the mutant record), and mutant 3 changes only an
+  idle buffer's enable, which the project's buffer monitor catches outside
+  the command.
 
 ## Releases
 
@@ -83,6 +95,7 @@ project's buffer monitor catches outside the command.
 | 1.1 | ac75af1 (views 4744be5) | `release-d`, from an empty folder at f740ab6 | 66,410 cells, 47,560 um2, setup +52.9 ps, hold +9.8 ps, 22.7 mW | signed off: `release-1.1d` reads SIGNOFF PASS, 31 passed, every own script passes |
 | 1.2 candidate | (views ab25756) | `release-e`, from an empty folder at 58793d7 | 67,990 cells with 1,261 spares, setup +35.1 ps, hold +10.0 ps | not released: `signoff-g` reads SIGNOFF FAIL on one clock-pin slew |
 | 1.2 | f9ba0e3 (views cc15a1c) | `release-f`, `release-e` rebuilt from the ECO stage at f9df2f8 | 67,991 cells with 1,261 spares, 47,560 um2, setup +34.6 ps, hold +8.7 ps, 23.2 mW | signed off: `release-1.2` reads SIGNOFF PASS, 31 passed, every own script passes |
+| 1.3 | c3945fd (views 584eb40, built at 2c73570) | `eco-13a`, the connection list on `release-g` (release 1.2 rebuilt from an empty folder at 9ecde07) | 16 spares used, base layers unchanged, setup +35.9 ps, hold +8.8 ps, 23.2 mW | signed off: `release-1.3` reads SIGNOFF PASS, 32 passed, every own script passes (`signoff-i`) |
 
 To rebuild release 1.0, check out commit 0808468, make `build/` an empty
 folder (or a link to one) and run `make -j4 THREADS=10 signoff`: about 1 hour
@@ -91,9 +104,15 @@ release 1.1, check out commit ac75af1 and run `make -j4 THREADS=8 handoff`
 and then `make THREADS=8 signoff`: 83 minutes to the views and 22 minutes of
 sign-off. To rebuild release 1.2, check out commit f9ba0e3 and run the same
 two commands: about 90 minutes to the views and 26 minutes of sign-off. The
-thread count is part of the synthesis stamp, so a build repeats exactly only
-at the thread count it was made with. Sign-off holds the committed views in
-`handoff/` to the rebuilt ones.
+head rebuilds release 1.2 and release 1.3 together: in a fresh checkout with
+an empty `build/`, `make -j4 THREADS=8 handoff` (95 minutes) and then `make
+THREADS=8 signoff` (83 minutes), which signs off release 1.2, checks the
+rebuilt DEF against release 1.2's, applies the ECO and signs off release 1.3.
+The thread count and the checkout's absolute path are part of the synthesis
+stamp, so a build repeats exactly only at the thread count it was made with,
+and a build used from another checkout synthesizes again. Sign-off holds the
+committed views in `handoff/` (release 1.2) and `handoff/release_1_3/`
+(release 1.3) to the rebuilt ones.
 
 ## Tools
 
@@ -136,8 +155,8 @@ content of their inputs changes.
 | Folder | Contents |
 |---|---|
 | `doc/` | Specification, interface specification, microarchitecture notes, design review record, sign-off report (tables generated by `scripts/signoff_report.py`), integration notes (pin tables generated by `scripts/pin_table.py`) |
-| `handoff/` | The block's LEF and its nominal, late and early Liberty at SS, TT and FF, generated by `make handoff` and copied by `make handoff_commit` (release 1.2, build `release-f`) |
-| `rtl/` | SystemVerilog, one module per file |
+| `handoff/` | The block's LEF and its nominal, late and early Liberty at SS, TT and FF, generated by `make handoff` and copied by `make handoff_commit` (release 1.2, build `release-f`); `handoff/release_1_3/` holds release 1.3's, from the ECO's database (`eco-13a`) |
+| `rtl/` | SystemVerilog, one module per file (release 1.2's; release 1.3's is the patched copy) |
 | `tb/` | Top-level testbench |
 | `model/` | Python reference model and vector generator |
 | `tests/` | Generated test cases, the model tests, the engine unit test and monitor, the buffer monitor, planted faults of the own checks, the read-back wrappers and the cluster-limit proof |
@@ -145,5 +164,5 @@ content of their inputs changes.
 | `flow/` | ORFS synthesis settings and the project's own OpenROAD stages |
 | `scripts/` | The landing test and the project's own checks |
 | `signoff/` | Sign-off configuration and locked limits |
-| `eco/` | Sign-off configuration of a metal-only ECO |
+| `eco/` | Release 1.3: its patch to the head's sources and the script that applies it to a copy, its connection list, its sign-off configuration with its planted faults and committed views, and the checksum of release 1.2's final DEF |
 | `runs/` | Table of runs and the records of runs that decided something |
