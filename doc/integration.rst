@@ -461,8 +461,8 @@ The register port and its registers are given in the interface
 specification, sections Register handshake, Registers, Tap history and
 Concurrent requests. The host must reset its register master with
 ``reg_rst_n`` (section Resets above). Release 1.3 changes two registers,
-and its interface specification (``doc/interface.rst`` of the copy that
-``make eco_source`` writes) gives them in full.
+and the interface specification of release 1.3, which ``make eco_source``
+writes into its copy of the sources, gives them in full.
 
 ==========  =======  ==============================  ==============================
 Register    Address  Releases 1.0 to 1.2             Release 1.3
