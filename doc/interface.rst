@@ -110,6 +110,7 @@ Cluster start beyond the symbol's last tone  No cluster starts there.
 Cluster count 0, or no clusters in the band  All three observations are absent and the filter only
                                              predicts. Tones are output with the predicted taps.
 More than 16 symbols in a slot               Symbol numbers wrap and tap history entries are overwritten.
+                                             ``history_overrun`` is set (section Registers).
 ===========================================  ==============================================================
 
 A short symbol is closed only when the next first beat arrives, so its output
@@ -185,7 +186,11 @@ and ``csr_ack`` rises for it then. An access that the core acknowledged before
 the reset completes normally, with the read data of that access, because the
 core's read data register is not reset. ``core_reset`` in STATUS tells the host
 that the core was reset, and a write acknowledged before a core reset has been
-undone by it.
+undone by it. The core reset clears the other sticky bits of STATUS,
+``history_overrun`` among them, and POSITION returns to symbol 0 of slot
+65,535. Symbols that start without ``in_slot_first`` after the reset are
+numbered from 0 in that slot, so the first of them does not set
+``history_overrun`` and the seventeenth does.
 
 Registers
 ---------
@@ -199,11 +204,12 @@ in a register read 0.
 =====================  ==========  ======  ===========================================  ============
 Register               Address     Access  Fields                                       Reset
 =====================  ==========  ======  ===========================================  ============
-ID                     0x000       R       31:0 identification                          0x504E5401
+ID                     0x000       R       31:8 identification, 7:0 revision            0x504E5402
 CONTROL                0x001       W       0 commit (write 1 to arm a load)             0
 STATUS                 0x002       R, W1C  0 commit_pending (R), 1 settled (R),         0x0000_0006
                                            2 core_reset, 3 index_error,
-                                           4 marker_error, 5 short_symbol
+                                           4 marker_error, 5 short_symbol,
+                                           6 history_overrun
 POSITION               0x003       R       15:0 slot count, 19:16 symbol number of the  0x0000_FFFF
                                            latest symbol started at the ingress
 FIRST_START (layer l)  0x010+8l    RW      10:0 first cluster start F                   6
@@ -220,9 +226,35 @@ HISTORY_LOW            0x200+2a    R       Bits 31:0 of tap store word ``a``    
 HISTORY_HIGH           0x201+2a    R       Bits 63:32 of the word of the last low read  none
 =====================  ==========  ======  ===========================================  ============
 
-The STATUS bits ``core_reset``, ``index_error``, ``marker_error`` and
-``short_symbol`` are sticky and clear when the host writes 1 to them.
-``core_reset`` is 1 after every core reset. ``settled`` is 1 after reset.
+The STATUS bits ``core_reset``, ``index_error``, ``marker_error``,
+``short_symbol`` and ``history_overrun`` are sticky and clear when the host
+writes 1 to them. ``core_reset`` is 1 after every core reset. ``settled`` is 1
+after reset.
+
+The revision in ID bits 7:0 is 1 in releases 1.0 to 1.2 and 2 from release
+1.3. Every later metal-only release whose change software can see raises it.
+``history_overrun`` exists from revision 2, and STATUS bit 6 reads 0 in the
+earlier releases.
+
+``history_overrun`` is set by a symbol that starts without ``in_slot_first``
+while POSITION holds symbol number 15. This is the seventeenth symbol of a slot
+and every sixteenth one after it. Its symbol number wraps to 0, and its tap
+history overwrites that of the slot's first symbol. A burst end before it makes
+no difference, and a discarded first beat starts no symbol. If the symbol's
+first beat moves at rising edge n of ``core_clk``, the symbol starts in the
+cycle that follows, and ``history_overrun`` is set at edge n + 2. A first beat
+that waits in the block starts its symbol later, and the bit is then set at
+the end of the cycle after that start. A first beat waits one cycle when it
+closes a short symbol, longer while the end of that symbol is held (section
+Tone input), and until a buffer is free when it finds all three busy. A clear
+that takes effect in the cycle before the edge that sets the bit leaves it set,
+and a clear in any later cycle clears it.
+
+At the ports, a write takes effect after ``csr_req`` rises and before
+``csr_ack`` rises (section Register handshake). A clear whose ``csr_ack`` rose
+before the edge that sets the bit therefore leaves the bit set, and one whose
+``csr_req`` rose after that edge clears it. For a clear whose handshake spans
+the edge, either outcome may occur.
 
 Tap history
 ~~~~~~~~~~~
@@ -268,7 +300,9 @@ Commit and slot start                        The load uses the state before the 
                                              taken at the following slot start.
 Host write to a staging register and a       The load takes the value before the write.
 load of the active bank
-Host clear of a sticky bit and a new event   The bit stays set.
+Host clear of a sticky bit and a new event   The bit stays set. For ``history_overrun`` the event's cycle
+                                             is the one before the edge that sets the bit (section
+                                             Registers).
 Two HISTORY_LOW reads before a HISTORY_HIGH  The high read returns the later word.
 History read of the half being filled        Returns the word as it stands. The mask shows which symbols
                                              are complete. The address selects the half, so a slot start

@@ -440,6 +440,47 @@ def malformed_case():
                 beats, records, ideal)
 
 
+# Slot 0 has exactly 16 symbols and slot 1 runs to 64, so the symbol numbers
+# of slot 1 wrap three times. Its first symbol 15 is short and followed by a
+# discarded first beat. Symbols 31 and 47 (number 15) are full, so that the
+# next first beat starts its symbol at once and the testbench can aim a STATUS
+# write at that start, and symbol 47 is a burst end. The last symbol is number
+# 15 again and stays open. Every other symbol is short, to keep the case small.
+LONG_SLOTS = [16, 64]
+LONG_SLOT_FULL = (31, 47)
+LONG_SLOT_BURST_END = 47
+LONG_SLOT_DISCARDED_AFTER = 15
+SHORT_TONES = (40, 72)
+
+
+def long_slots_case():
+    rng = np.random.default_rng(11)
+    plans = plan_slots(LONG_SLOTS, 0, burst_end_last=False)
+    first_of_slot1 = LONG_SLOTS[0]
+    plans[first_of_slot1 + LONG_SLOT_BURST_END].burst_end = True
+    channels = phase_noise_channels(rng)
+    received, ideal = channel_tones(rng, plans, [], channels, ("qpsk", "16qam"))
+    lengths = np.random.default_rng(111).integers(SHORT_TONES[0], SHORT_TONES[1] + 1, len(plans))
+
+    beats = []
+    for ordinal, (plan, tones) in enumerate(zip(plans, received)):
+        symbol = symbol_beats(tones, plan)
+        in_slot1 = ordinal - first_of_slot1
+        if in_slot1 in LONG_SLOT_FULL:
+            beats += symbol
+        else:
+            beats += symbol[:int(lengths[ordinal])]
+        if in_slot1 == LONG_SLOT_DISCARDED_AFTER:
+            beats.append(garbage(7, sym_first=True))
+
+    return Case("long_slots",
+                "A slot of exactly 16 symbols, then one of 64 whose symbol numbers wrap three times. Symbols "
+                "have 40 to 72 tones, except symbols 31 and 47 of slot 1, which are full and of which 47 is a "
+                "burst end. A discarded first beat follows symbol 15 of slot 1, and the last symbol stays "
+                "open.",
+                beats, [], ideal)
+
+
 def no_noise_case():
     rng = np.random.default_rng(9)
     plans = plan_slots([3], 0)
@@ -463,6 +504,7 @@ CASES = [
     band_edge_case,
     malformed_case,
     no_noise_case,
+    long_slots_case,
 ]
 
 

@@ -22,6 +22,10 @@ AMPLITUDE = 0x015
 PROCESS_NOISE = 0x020
 OBSERVATION_NOISE = 0x030
 
+# ID register, identification in bits 31:8 and revision in bits 7:0
+IDENTIFICATION = 0x504E54
+REVISION = 2
+
 
 def layer_address(register, layer):
     return register + 8 * layer
@@ -183,6 +187,14 @@ class IngressFlags:
     index_error: bool = False
     marker_error: bool = False
     short_symbol: bool = False
+    history_overrun: bool = False
+
+    def status(self):
+        """STATUS bits 3 to 6"""
+        return (int(self.index_error) << 3
+                | int(self.marker_error) << 4
+                | int(self.short_symbol) << 5
+                | int(self.history_overrun) << 6)
 
 
 class Ingress:
@@ -228,6 +240,9 @@ class Ingress:
             self.slot_index = 0 if self.slot_index is None else self.slot_index + 1
             self.symbol_number = 0
         else:
+            # wraps to 0 and overwrites the slot's first tap history entry
+            if self.symbol_number == 15:
+                self.flags.history_overrun = True
             self.symbol_number = (self.symbol_number + 1) & 0xF
 
         self.open_symbol = Symbol(

@@ -2,7 +2,9 @@
 // runs one access, and the acknowledge level stays high until the request
 // falls. Configuration is written into a staging bank, and a commit copies it
 // into the active bank at a slot start, once the previous bank has reached the
-// tap deriver. Tap history reads go through the tap store.
+// tap deriver. Tap history reads go through the tap store. A seventeenth
+// symbol in a slot sets the sticky history_overrun bit one cycle after the
+// ingress registers its start, from register outputs alone.
 module csr_registers
   import ussela_pnt_pkg::*;
 (
@@ -22,6 +24,7 @@ module csr_registers
   output logic [31:0]            read_data,
 
   // ingress events
+  input  logic                   symbol_start,
   input  logic                   slot_start,
   input  logic                   index_error,
   input  logic                   marker_error,
@@ -45,7 +48,7 @@ module csr_registers
   output trp_config_t [1:0]      trp_config
 );
 
-  localparam logic [31:0] IDENTIFICATION = 32'h504E_5401;
+  localparam logic [31:0] IDENTIFICATION = 32'h504E_5402;
 
   // tap m, tap p, CPE tap
   localparam logic [71:0] PROCESS_NOISE_RESET = {24'd256, 24'd256, 24'd4096};
@@ -98,6 +101,9 @@ module csr_registers
   logic                 index_error_seen;
   logic                 marker_error_seen;
   logic                 short_symbol_seen;
+  logic                 symbol_fifteen;
+  logic                 history_overrun;
+  logic                 history_overrun_seen;
 
   logic                 staging_enable;
   logic                 staging_clock;
@@ -174,7 +180,7 @@ module csr_registers
   end
 
   // read multiplexer
-  assign status_value = {26'd0, short_symbol_seen, marker_error_seen, index_error_seen, core_reset_seen, settled, commit_pending};
+  assign status_value = {25'd0, history_overrun_seen, short_symbol_seen, marker_error_seen, index_error_seen, core_reset_seen, settled, commit_pending};
 
   always_comb begin
     register_value = 32'd0;
@@ -319,6 +325,25 @@ module csr_registers
       index_error_seen <= index_error | (index_error_seen & ~(status_write & request_wdata[3]));
       marker_error_seen <= marker_error | (marker_error_seen & ~(status_write & request_wdata[4]));
       short_symbol_seen <= short_symbol | (short_symbol_seen & ~(status_write & request_wdata[5]));
+    end
+  end
+
+  // A symbol that starts after symbol 15 without a slot start wraps to
+  // symbol 0 and overwrites the slot's first tap history entry. The event is
+  // taken from registers one cycle after the start, so that no gate loads
+  // the ingress's start logic. The symbol number needs no reset, because
+  // POSITION is reset to symbol 0.
+  always_ff @(posedge clock) begin
+    symbol_fifteen <= position[19:16] == 4'd15;
+  end
+
+  assign history_overrun = symbol_start & ~slot_start & symbol_fifteen;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      history_overrun_seen <= 1'b0;
+    end else begin
+      history_overrun_seen <= history_overrun | (history_overrun_seen & ~(status_write & request_wdata[6]));
     end
   end
 

@@ -505,6 +505,7 @@ module ussela_pnt
     .request_wdata(request_wdata),
     .acknowledge_level(acknowledge_level),
     .read_data(register_read_data),
+    .symbol_start(stream_first),
     .slot_start(slot_start),
     .index_error(index_error),
     .marker_error(marker_error),

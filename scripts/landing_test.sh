@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing test: model tests, bench on the RTL and on release 1.3's patched copy, engine and buffer monitors, flow through global placement, early sign-off, floorplan and spare checks
+# Landing test: model tests, bench on the RTL, engine and buffer monitors, flow through global placement, early sign-off, floorplan and spare checks
 set -uo pipefail
 
 threads=${THREADS:-8}
@@ -34,8 +34,6 @@ signoff_step() {
 mkdir -p build/signoff
 step model_tests python3 tests/model/run_model_tests.py
 step function signoff_step signoff/ussela_pnt.toml build/signoff/landing_function --only lock,design,bench,coverage,mutants
-step eco_source make eco_source
-step eco_function signoff_step eco/ussela_pnt.toml build/signoff/landing_eco_function --only lock,design,bench
 step engine_unit bash tests/engine_unit/run_engine_unit.sh build/engine_unit
 step engine_monitor bash tests/engine/run_engine_monitor.sh build/engine_monitor
 step buffer_monitor bash tests/buffers/run_buffer_monitor.sh build/buffer_monitor

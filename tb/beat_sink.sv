@@ -32,6 +32,7 @@ module beat_sink (
   int limit = 0;
 
   int ready_pattern = READY_HIGH;
+  bit hold = 0;
   int long_stall_beat = -1;
   int long_stall_cycles = 0;
   bit long_stall_done = 0;
@@ -137,6 +138,10 @@ module beat_sink (
         ready_low_cycles++;
         last_activity_cycle = cycle;
       end
+    end
+    if (hold && next_ready) begin
+      next_ready = 0;
+      ready_low_cycles++;
     end
     ready = next_ready;
 

@@ -57,6 +57,10 @@ module beat_source (
   longint release_cycle [0:SLOTS-1];
   int  waiting_slot = NO_TARGET;
   longint slot_taken_cycle [0:SLOTS-1];
+  bit  hold_beat [0:RECORDS-1];
+  longint beat_release_cycle [0:RECORDS-1];
+  longint beat_taken_cycle [0:RECORDS-1];
+  int  waiting_beat = NO_TARGET;
   logic [3:0] events_required = '0;
   logic [3:0] events_allowed = '0;
   bit  pause_at_gaps = 0;
@@ -207,14 +211,34 @@ module beat_source (
     end
   endtask
 
-  // A case of one beat, the first beat of a slot
-  task automatic load_slot_start();
+  // A case of one beat, the first beat of a slot or of a symbol
+  task automatic load_first_beat(input bit slot_marker);
     words[0] = 32'd0;
-    words[1] = 32'h0003_0000;
+    words[1] = {14'd0, slot_marker, 1'b1, 16'd0};
     words[2] = 32'd0;
     words[3] = 32'd0;
     words[4] = 32'hffff_ffff;
     beats = 1;
+    predict();
+  endtask
+
+  // A case of short symbols with random tones. Only the first symbol can
+  // carry in_slot_first, and tone 1 of symbol stray_symbol carries a stray one.
+  task automatic load_short_symbols(input int count, input int tones, input bit slot_marker,
+                                    input int stray_symbol);
+    beats = 0;
+    for (int s = 0; s < count; s++) begin
+      for (int k = 0; k < tones; k++) begin
+        bit slot_bit;
+        slot_bit = (k == 0 && s == 0 && slot_marker) || (k == 1 && s == stray_symbol);
+        words[4*beats] = 32'd0;
+        words[4*beats+1] = {14'd0, slot_bit, k == 0, 5'd0, 11'(k)};
+        words[4*beats+2] = next_random();
+        words[4*beats+3] = next_random();
+        beats++;
+      end
+    end
+    words[4*beats] = 32'hffff_ffff;
     predict();
   endtask
 
@@ -229,6 +253,7 @@ module beat_source (
     slots_started = 0;
     stop = 0;
     waiting_slot = NO_TARGET;
+    waiting_beat = NO_TARGET;
     pause_at_gaps = 0;
     paused_beat = NO_TARGET;
     release_beat = NO_TARGET;
@@ -242,6 +267,11 @@ module beat_source (
     for (int s = 0; s < SYMBOLS; s++) begin
       symbol_last_cycle[s] = 0;
       symbol_burst_end[s] = 0;
+    end
+    for (int i = 0; i < RECORDS; i++) begin
+      hold_beat[i] = 0;
+      beat_release_cycle[i] = 0;
+      beat_taken_cycle[i] = 0;
     end
   endtask
 
@@ -271,6 +301,7 @@ module beat_source (
     int slot;
     taken++;
     last_taken_cycle = at;
+    beat_taken_cycle[beat] = at;
     if (beat_symbol_start[beat]) begin
       if (symbols_started < SYMBOLS) begin
         symbol_burst_end[symbols_started] = words[4*beat+1][18];
@@ -297,16 +328,20 @@ module beat_source (
   // The driver changes the port on the falling edge, and a beat offered there
   // is taken at the next rising edge when in_ready is high. A slot's first
   // beat waits while hold_slot is non-zero, and once released it is offered so
-  // that it is taken at release_cycle when that is non-zero.
+  // that it is taken at release_cycle when that is non-zero. Any beat waits in
+  // the same way while hold_beat is set, and then for beat_release_cycle.
   task automatic run();
     @(negedge clock);
     drive_idle();
     for (int i = 0; i < beats; i++) begin
       int idle;
       int slot;
+      bit slot_first;
       bit held;
+      longint release_at;
       idle = beat_idle(i);
-      held = beat_is_slot_first_of(i, slot) && hold_slot[slot] > 0;
+      slot_first = beat_is_slot_first_of(i, slot);
+      held = (slot_first && hold_slot[slot] > 0) || hold_beat[i];
       if (idle > 0 || held) begin
         @(negedge clock);
         drive_idle();
@@ -317,19 +352,21 @@ module beat_source (
       end
       if (stop) break;
       if (held) begin
-        waiting_slot = slot;
-        while (hold_slot[slot] > 0 && !stop) begin
+        waiting_slot = slot_first ? slot : NO_TARGET;
+        waiting_beat = i;
+        while (((slot_first && hold_slot[slot] > 0) || hold_beat[i]) && !stop) begin
           @(negedge clock);
           last_activity_cycle = cycle;
         end
         waiting_slot = NO_TARGET;
+        waiting_beat = NO_TARGET;
         if (stop) break;
-        if (release_cycle[slot] != 0) begin
-          if (cycle > release_cycle[slot] - 2) begin
-            report($sformatf("slot %0d first beat released too late for cycle %0d",
-                             slot, release_cycle[slot]));
+        release_at = (slot_first && release_cycle[slot] != 0) ? release_cycle[slot] : beat_release_cycle[i];
+        if (release_at != 0) begin
+          if (cycle > release_at - 2) begin
+            report($sformatf("beat %0d released too late for cycle %0d", i, release_at));
           end
-          while (cycle < release_cycle[slot] - 2) begin
+          while (cycle < release_at - 2) begin
             @(negedge clock);
           end
         end

@@ -32,14 +32,16 @@ module ussela_pnt_tb;
   localparam logic [11:0] HISTORY_LOW = 12'h200;
   localparam logic [11:0] HISTORY_HIGH = 12'h201;
 
-  localparam logic [31:0] ID_VALUE = 32'h504e_5401;
+  localparam logic [31:0] ID_VALUE = 32'h504e_5402;
   localparam logic [31:0] STATUS_AFTER_RESET = 32'h0000_0006;
   localparam logic [31:0] POSITION_AFTER_RESET = 32'h0000_ffff;
   localparam int COMMIT_PENDING = 0;
   localparam int SETTLED = 1;
   localparam int CORE_RESET = 2;
   localparam int INDEX_ERROR = 3;
+  localparam int MARKER_ERROR = 4;
   localparam int SHORT_SYMBOL = 5;
+  localparam int HISTORY_OVERRUN = 6;
 
   // Access outcome around a reset
   localparam int BEFORE = 0;
@@ -499,10 +501,17 @@ module ussela_pnt_tb;
     end
   endtask
 
+  task automatic expect_no_overrun(input logic [31:0] data, input string where);
+    if (data[HISTORY_OVERRUN]) begin
+      report($sformatf("STATUS %s: history_overrun is set", where));
+    end
+  endtask
+
   task automatic wait_commit_taken(input int slot);
     logic [31:0] data;
     for (int poll = 0; poll < 500; poll++) begin
       master.read_word(STATUS, data);
+      expect_no_overrun(data, $sformatf("after the start of slot %0d", slot));
       if (!data[COMMIT_PENDING]) begin
         return;
       end
@@ -922,11 +931,12 @@ module ussela_pnt_tb;
     if (data[CORE_RESET]) begin
       report($sformatf("STATUS %s: core_reset is set", where));
     end
+    expect_no_overrun(data, where);
     $display("NOTE STATUS %s: short_symbol, marker_error, index_error %03b, expected %03b",
              where, seen, required);
     if (seen != 3'd0) begin
       master.write_word(STATUS, {26'd0, seen, 3'd0});
-      master.expect_word(STATUS, 32'h0000_0038, 32'd0,
+      master.expect_word(STATUS, 32'h0000_0078, 32'd0,
                          $sformatf("STATUS %s after clearing its error bits", where));
     end
     source.events_required = '0;
@@ -937,7 +947,7 @@ module ussela_pnt_tb;
     int checks;
     load_case("malformed", 1);
     master.write_word(STATUS, 32'h1 << CORE_RESET);
-    master.expect_word(STATUS, 32'h0000_003c, 32'd0, "STATUS before malformed traffic");
+    master.expect_word(STATUS, 32'h0000_007c, 32'd0, "STATUS before malformed traffic");
     sink.ready_pattern = READY_HIGH;
     start_case();
     checks = 0;
@@ -1412,7 +1422,7 @@ module ussela_pnt_tb;
         end
         master.turnaround = 0;
         master.write_word(SEED1, seed_staging);
-        master.expect_word(STATUS, 32'h0000_003c, 32'd0,
+        master.expect_word(STATUS, 32'h0000_007c, 32'd0,
                            "STATUS error and core_reset bits after register resets");
         $display("NOTE %0d register reset trials, the last ending at cycle %0d with %0d of %0d input beats taken",
                  trials, cycle, source.taken, source.beats);
@@ -1647,7 +1657,7 @@ module ussela_pnt_tb;
     logic [31:0] data;
     core_reset_pulse(CORE_RESET_CYCLES);
     wait_core_ready();
-    source.load_slot_start();
+    source.load_first_beat(1);
     source.clear_run_state();
     source.hold_slot[0] = 1;
     sink.start(0);
@@ -1659,6 +1669,7 @@ module ussela_pnt_tb;
       @(negedge core_clk);
     end
     master.read_word(STATUS, data);
+    expect_no_overrun(data, "after a slot start");
     pending = data[COMMIT_PENDING];
   endtask
 
@@ -1769,7 +1780,8 @@ module ussela_pnt_tb;
       end
       if (commit_here) begin
         write_config(k + 1, pre, records);
-        master.expect_word(STATUS, 32'h1 << COMMIT_PENDING, 32'h1 << COMMIT_PENDING,
+        master.expect_word(STATUS, 32'h1 << COMMIT_PENDING | 32'h1 << HISTORY_OVERRUN,
+                           32'h1 << COMMIT_PENDING,
                            $sformatf("commit_pending after a commit in the start cycle of slot %0d", k));
         $display("NOTE slot %0d set: %0d writes before and %0d after a commit in the start cycle of slot %0d",
                  k + 1, pre, records - pre, k);
@@ -1809,7 +1821,7 @@ module ussela_pnt_tb;
   endtask
 
   task automatic expect_commit_state(input bit pending, input bit settled, input string where);
-    master.expect_word(STATUS, 32'h3, {30'd0, settled, pending}, where);
+    master.expect_word(STATUS, 32'h43, {30'd0, settled, pending}, where);
   endtask
 
   // Commits the set of slot s right after slot s-2 starts. Slot s-2 has fewer
@@ -1858,6 +1870,7 @@ module ussela_pnt_tb;
       reads = 0;
       do begin
         master.read_word(STATUS, data);
+        expect_no_overrun(data, $sformatf("after the start of slot %0d", s));
         reads++;
       end while (data[COMMIT_PENDING] && reads < LOAD_READS);
       if (data[COMMIT_PENDING] || data[SETTLED]) begin
@@ -1887,6 +1900,295 @@ module ussela_pnt_tb;
     master.expect_word(STATUS, '1, 32'h1 << SETTLED, "STATUS at the end of short_slots");
   endtask
 
+  // Symbols of more than 16 in a slot
+  localparam int LONG_SLOT_FIRST = 16;
+  localparam int LONG_SLOT_SYMBOLS = 64;
+  localparam int BUFFER_WAIT_CYCLES = 100;
+  localparam int BUFFER_WAIT_LIMIT = 5000;
+  localparam logic [31:0] STICKY_BITS = 32'h0000_007c;
+  localparam int OVERRUN_SYMBOL_TONES = 40;
+
+  // Input beat that starts symbol n of the loaded case
+  function automatic int first_beat_of(input int symbol);
+    int count;
+    count = 0;
+    for (int i = 0; i < source.beats; i++) begin
+      if (source.beat_symbol_start[i]) begin
+        if (count == symbol) begin
+          return i;
+        end
+        count++;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic wait_output_through(input int symbol);
+    int count;
+    int beats;
+    count = 0;
+    beats = sink.expected_beats;
+    for (int b = 0; b < sink.expected_beats; b++) begin
+      if (sink.words[3*b][16]) begin
+        if (count == symbol + 1) begin
+          beats = b;
+          break;
+        end
+        count++;
+      end
+    end
+    while (sink.received < beats) begin
+      @(negedge core_clk);
+    end
+  endtask
+
+  task automatic expect_position(input int beat, input string where);
+    master.expect_word(POSITION, '1, source.beat_position[beat], $sformatf("POSITION %s", where));
+  endtask
+
+  task automatic wait_beat_waiting(input int beat);
+    while (source.waiting_beat != beat) begin
+      @(negedge core_clk);
+    end
+  endtask
+
+  // Releases a held first beat so that the port takes it offset cycles after
+  // csr_req of a write rises, as commit_at_slot_start does for a commit. The
+  // symbol before it must be closed, so that the beat starts its symbol at once.
+  task automatic write_at_symbol_start(input int beat, input int offset, input logic [11:0] word,
+                                       input logic [31:0] data);
+    longint start;
+    longint target;
+    wait_beat_waiting(beat);
+    @(negedge reg_clk);
+    start = cycle;
+    target = start + reg_ratio + offset;
+    source.beat_release_cycle[beat] = target;
+    source.hold_beat[beat] = 0;
+    master.write_word(word, data);
+    if (master.request_cycle != start + reg_ratio) begin
+      report($sformatf("write request rose at cycle %0d, not %0d", master.request_cycle,
+                       start + reg_ratio));
+    end
+    while (source.taken <= beat) begin
+      @(negedge core_clk);
+    end
+    if (source.beat_taken_cycle[beat] != target) begin
+      report($sformatf("input beat %0d taken at cycle %0d, not %0d", beat,
+                       source.beat_taken_cycle[beat], target));
+    end
+  endtask
+
+  // Slot 1 of long_slots wraps its symbol numbers at its symbols 16, 32 and 48,
+  // counted from 0. The first of these closes a short symbol 15, after a
+  // discarded first beat, and waits for a buffer while out_ready is low. The
+  // host clears the bit one cycle after the second event and in the cycle of
+  // the third, which follows a burst end. The calibrated offset puts a write
+  // into the slot start cycle, which is also the cycle of the event.
+  task automatic host_long_slots(input int offset);
+    int held;
+    int wrapped;
+    int after;
+    int late;
+    int restart;
+    int stalls;
+    int waited;
+    held = first_beat_of(LONG_SLOT_FIRST + 15);
+    wrapped = first_beat_of(LONG_SLOT_FIRST + 16);
+    after = first_beat_of(LONG_SLOT_FIRST + 17);
+    late = first_beat_of(LONG_SLOT_FIRST + 32);
+    restart = first_beat_of(LONG_SLOT_FIRST + 48);
+
+    // A slot start after exactly 16 symbols. Once symbol 13 has left, the
+    // trackers have the totals of symbol 14, so the slot's first beat closes
+    // symbol 15 at once and the read after it sees the start.
+    while (source.waiting_slot != 1) begin
+      @(negedge core_clk);
+    end
+    wait_output_through(LONG_SLOT_FIRST - 3);
+    expect_position(source.taken - 1, "after the sixteenth symbol of slot 0");
+    master.expect_word(STATUS, STICKY_BITS, 32'h1 << SHORT_SYMBOL,
+                       "STATUS after the sixteenth symbol of slot 0");
+    source.hold_slot[1]--;
+    wait_slot_started(1);
+    master.expect_word(STATUS, STICKY_BITS, 32'h1 << SHORT_SYMBOL, "STATUS after the start of slot 1");
+
+    // Symbol 16 of slot 1 waits for a buffer
+    wait_beat_waiting(held);
+    wait_output_through(LONG_SLOT_FIRST + 12);
+    sink.hold = 1;
+    source.hold_beat[held] = 0;
+    wait_beat_waiting(wrapped);
+    expect_position(wrapped - 1, "after a discarded first beat at symbol 15 of slot 1");
+    master.expect_word(STATUS, STICKY_BITS, 32'h1 << SHORT_SYMBOL | 32'h1 << INDEX_ERROR,
+                       "STATUS after a discarded first beat at symbol 15 of slot 1");
+    stalls = source.stall_cycles;
+    source.hold_beat[wrapped] = 0;
+    waited = 0;
+    while (source.stall_cycles < stalls + BUFFER_WAIT_CYCLES && waited < BUFFER_WAIT_LIMIT) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (source.stall_cycles < stalls + BUFFER_WAIT_CYCLES) begin
+      report("the first beat of symbol 16 of slot 1 found a free buffer with out_ready low");
+    end
+    expect_position(wrapped - 1, "while symbol 16 of slot 1 waits for a buffer");
+    master.expect_word(STATUS, STICKY_BITS, 32'h1 << SHORT_SYMBOL | 32'h1 << INDEX_ERROR,
+                       "STATUS while symbol 16 of slot 1 waits for a buffer");
+    sink.hold = 0;
+    wait_beat_waiting(after);
+    expect_position(after - 1, "after the seventeenth symbol of slot 1");
+    master.expect_word(STATUS, STICKY_BITS,
+                       32'h1 << HISTORY_OVERRUN | 32'h1 << SHORT_SYMBOL | 32'h1 << INDEX_ERROR,
+                       "STATUS after the seventeenth symbol of slot 1");
+
+    // Only a write of 1 to bit 6 of STATUS clears the bit
+    master.write_word(STATUS, 32'h1 << SHORT_SYMBOL | 32'h1 << INDEX_ERROR);
+    master.write_word(ID, 32'h1 << HISTORY_OVERRUN);
+    master.write_word(CONTROL, 32'h1 << HISTORY_OVERRUN);
+    master.write_word(POSITION, 32'h1 << HISTORY_OVERRUN);
+    master.expect_word(STATUS, STICKY_BITS, 32'h1 << HISTORY_OVERRUN,
+                       "STATUS after writes of other STATUS bits and of bit 6 elsewhere");
+    master.write_word(STATUS, 32'h1 << HISTORY_OVERRUN);
+    master.expect_word(STATUS, STICKY_BITS, 32'd0, "STATUS after a clear of history_overrun");
+    source.hold_beat[after] = 0;
+
+    // A clear one cycle after the event
+    wait_beat_waiting(late);
+    wait_output_through(LONG_SLOT_FIRST + 30);
+    master.expect_word(STATUS, STICKY_BITS, 32'h1 << SHORT_SYMBOL,
+                       "STATUS after a full symbol 31 of slot 1");
+    write_at_symbol_start(late, offset - 1, STATUS, 32'h1 << HISTORY_OVERRUN);
+    master.expect_word(STATUS, STICKY_BITS, 32'h1 << SHORT_SYMBOL,
+                       "STATUS after a clear one cycle after the start of symbol 32 of slot 1");
+
+    // A clear in the cycle of the event, after a burst end
+    wait_beat_waiting(restart);
+    wait_output_through(LONG_SLOT_FIRST + 47);
+    master.expect_word(STATUS, STICKY_BITS, 32'h1 << SHORT_SYMBOL,
+                       "STATUS after a burst end at symbol 47 of slot 1");
+    write_at_symbol_start(restart, offset, STATUS, 32'h1 << HISTORY_OVERRUN);
+    master.expect_word(STATUS, STICKY_BITS, 32'h1 << HISTORY_OVERRUN | 32'h1 << SHORT_SYMBOL,
+                       "STATUS after a clear in the cycle of the start of symbol 48 of slot 1");
+    $display("NOTE history_overrun checked around symbols 16, 32 and 48 of slot 1 of long_slots");
+  endtask
+
+  // Writes of bit 6 to CONTROL and to every staging register must leave
+  // history_overrun set. Each write is read back, so that it is seen to land.
+  task automatic overrun_kept_by_other_writes(input logic [31:0] flags);
+    logic [11:0] word;
+    logic [31:0] mask;
+    logic [31:0] reset_value;
+    master.write_word(CONTROL, 32'h1 << HISTORY_OVERRUN);
+    master.expect_word(STATUS, STICKY_BITS, flags, "STATUS after a write of bit 6 to CONTROL");
+    for (int i = 0; i < CONFIG_REGISTERS; i++) begin
+      config_register(i, word, mask, reset_value);
+      master.write_word(word, 32'h1 << HISTORY_OVERRUN);
+      master.expect_word(word, '1, (32'h1 << HISTORY_OVERRUN) & mask,
+                         $sformatf("register 0x%03h after a write of bit 6", word));
+      master.expect_word(STATUS, STICKY_BITS, flags,
+                         $sformatf("STATUS after a write of bit 6 to register 0x%03h", word));
+    end
+    $display("NOTE history_overrun kept through writes of bit 6 to CONTROL and %0d staging registers",
+             CONFIG_REGISTERS);
+  endtask
+
+  // Seventeen short symbols after a core reset, in a slot or with no slot
+  // start at all, where they are numbered from 0 in slot 65,535. The
+  // sixteenth leaves history_overrun clear and the seventeenth sets it. A
+  // stray in_slot_first on a tone of symbol 15 only sets marker_error.
+  task automatic seventeen_symbols(input bit slot_marker, input int stray_symbol, input string what);
+    int wrapped;
+    logic [31:0] flags;
+    core_reset_pulse(CORE_RESET_CYCLES);
+    wait_core_ready();
+    master.write_word(STATUS, 32'h1 << CORE_RESET);
+    source.load_short_symbols(17, OVERRUN_SYMBOL_TONES, slot_marker, stray_symbol);
+    source.clear_run_state();
+    wrapped = first_beat_of(16);
+    source.hold_beat[wrapped] = 1;
+    flags = 32'h1 << SETTLED | 32'h1 << SHORT_SYMBOL;
+    if (stray_symbol >= 0) begin
+      flags = flags | 32'h1 << MARKER_ERROR;
+    end
+    sink.start(0);
+    fork
+      source.run();
+      begin
+        wait_beat_waiting(wrapped);
+        expect_position(wrapped - 1, $sformatf("after the sixteenth symbol %s", what));
+        master.expect_word(STATUS, '1, flags, $sformatf("STATUS after the sixteenth symbol %s", what));
+        source.hold_beat[wrapped] = 0;
+      end
+    join
+
+    // The last beat is taken only after its symbol has started
+    expect_position(source.beats - 1, $sformatf("after the seventeenth symbol %s", what));
+    master.expect_word(STATUS, '1, flags | 32'h1 << HISTORY_OVERRUN,
+                       $sformatf("STATUS after the seventeenth symbol %s", what));
+  endtask
+
+  task automatic long_slots_checks(input int offset);
+    core_reset_pulse(CORE_RESET_CYCLES);
+    wait_core_ready();
+    master.write_word(STATUS, 32'h1 << CORE_RESET);
+    master.expect_word(STATUS, '1, 32'h1 << SETTLED, "STATUS before long_slots");
+
+    load_case("long_slots", 1);
+    if (source.slots != 2 || source.slot_symbols[0] != LONG_SLOT_FIRST ||
+        source.slot_symbols[1] != LONG_SLOT_SYMBOLS) begin
+      report($sformatf("long_slots has %0d slots, not slots of %0d and %0d symbols", source.slots,
+                       LONG_SLOT_FIRST, LONG_SLOT_SYMBOLS));
+      return;
+    end
+    source.hold_slot[1]++;
+    source.hold_beat[first_beat_of(LONG_SLOT_FIRST + 15)] = 1;
+    source.hold_beat[first_beat_of(LONG_SLOT_FIRST + 16)] = 1;
+    source.hold_beat[first_beat_of(LONG_SLOT_FIRST + 17)] = 1;
+    source.hold_beat[first_beat_of(LONG_SLOT_FIRST + 32)] = 1;
+    source.hold_beat[first_beat_of(LONG_SLOT_FIRST + 48)] = 1;
+    master.turnaround = 0;
+    sink.ready_pattern = READY_HIGH;
+    sink.start(1);
+    fork
+      source.run();
+      host_long_slots(offset);
+    join
+    wait_output_complete();
+
+    // The bit stays set through symbol 15 of the last wrap, and the core reset clears it
+    master.expect_word(STATUS, STICKY_BITS, 32'h1 << HISTORY_OVERRUN | 32'h1 << SHORT_SYMBOL,
+                       "STATUS at the end of long_slots");
+    expect_position(source.beats - 1, "at the end of long_slots");
+    expect_history_flags(0, 0);
+    read_history(0, history_count);
+    expect_last_slot_flags();
+    overrun_kept_by_other_writes(32'h1 << HISTORY_OVERRUN | 32'h1 << SHORT_SYMBOL);
+    core_reset_pulse(CORE_RESET_CYCLES);
+    master.expect_word(STATUS, '1, STATUS_AFTER_RESET, "STATUS after a core reset at symbol 15");
+    master.expect_word(POSITION, '1, POSITION_AFTER_RESET, "POSITION after a core reset at symbol 15");
+    expect_config_reset("after the core reset at symbol 15");
+
+    // A symbol without in_slot_first right after the reset
+    wait_core_ready();
+    source.load_first_beat(0);
+    source.clear_run_state();
+    sink.start(0);
+    source.run();
+    repeat (100) begin
+      @(negedge core_clk);
+    end
+    master.expect_word(STATUS, '1, STATUS_AFTER_RESET,
+                       "STATUS after a symbol without in_slot_first right after a core reset");
+    expect_position(0, "after a symbol without in_slot_first right after a core reset");
+
+    seventeen_symbols(0, -1, "from a core reset without a slot start");
+    seventeen_symbols(1, 15, "of a slot with a stray in_slot_first in symbol 15");
+    $display("NOTE history_overrun checked after 17 symbols without a slot start and after a stray in_slot_first");
+    master.write_word(STATUS, 32'h1 << CORE_RESET);
+    master.expect_word(ID, '1, ID_VALUE, "ID after long_slots");
+  endtask
+
   task automatic test_registers();
     int offset;
     logic [31:0] low_before;
@@ -1911,8 +2213,8 @@ module ussela_pnt_tb;
     master.write_word(STATUS, 32'h1 << CORE_RESET);
     program_before_traffic();
     if (config_in_slot[0] > 0) begin
-      master.expect_word(STATUS, 32'h1 << COMMIT_PENDING, 32'h1 << COMMIT_PENDING,
-                         "commit_pending before traffic");
+      master.expect_word(STATUS, 32'h1 << COMMIT_PENDING | 32'h1 << HISTORY_OVERRUN,
+                         32'h1 << COMMIT_PENDING, "commit_pending before traffic");
     end
     sink.ready_pattern = READY_HIGH;
     sink.start(1);
@@ -1938,6 +2240,7 @@ module ussela_pnt_tb;
     end
 
     commit_after_short_slots();
+    long_slots_checks(offset);
   endtask
 
   // Main sequence

@@ -151,6 +151,7 @@ def test_malformed_outcomes():
     case, result = run_case(generate_cases.malformed_case)
     flags = result.flags
     check(flags.index_error and flags.marker_error and flags.short_symbol, f"flags {flags}")
+    check(not flags.history_overrun, "no slot of malformed has more than 16 symbols")
     lengths = [symbol.last_index + 1 for symbol in result.symbols]
     check(lengths == [1584, 900, 1584, 1584, 1584, 1584, 1584], f"symbol lengths {lengths}")
     check(len(result.output) == sum(lengths), "every accepted tone is output")
@@ -182,6 +183,37 @@ def test_slot_boundary_settings():
     check(first_of_next.smoothing_gain[0] < 64, f"smoothing gain {first_of_next.smoothing_gain[0]}")
     counts = [totals[0].n0 for totals in result.totals.values()]
     check(counts == [132] * 4 + [240] * 5, f"layer 0 tone counts {counts}")
+
+
+def first_beat(index=0, slot_first=False, burst_end=False):
+    return model.Beat(index, sym_first=True, slot_first=slot_first, burst_end=burst_end)
+
+
+def overrun_after(beats):
+    ingress = model.Ingress()
+    for beat in beats:
+        ingress.take(beat)
+    return ingress.flags.history_overrun
+
+
+def test_history_overrun():
+    check((model.IDENTIFICATION << 8 | model.REVISION) == 0x504E5402, "ID of release 1.3")
+
+    slot = [first_beat(slot_first=True)] + [first_beat() for _ in range(15)]
+    check(not overrun_after(slot), "a slot of 16 symbols")
+    check(not overrun_after(slot + [first_beat(slot_first=True)]), "a slot start after 16 symbols")
+    check(overrun_after(slot + [first_beat()]), "the seventeenth symbol of a slot")
+    check(not overrun_after(slot + [first_beat(index=7)]), "a discarded first beat at symbol 15")
+    check(overrun_after(slot[:-1] + [first_beat(burst_end=True), first_beat()]),
+          "a symbol after a burst end at symbol 15")
+    check(not overrun_after([first_beat() for _ in range(16)]), "16 symbols from reset without a slot start")
+    check(overrun_after([first_beat() for _ in range(17)]), "17 symbols from reset without a slot start")
+
+    case, result = run_case(generate_cases.long_slots_case)
+    check(result.flags.status() == 0x68, f"long_slots status 0x{result.flags.status():02x}")
+    numbers = [symbol.number for symbol in result.symbols if symbol.slot_index == 1]
+    check(numbers == [k % 16 for k in range(len(numbers))], f"slot 1 symbol numbers {numbers}")
+    check(result.tap_store.history_mask(1) == 0xFFFFFFFF, "every symbol of half 1 written")
 
 
 class SmoothingGainBitCleared(model.Tracker):
@@ -240,6 +272,7 @@ TESTS = [
     test_malformed_outcomes,
     test_restart_without_observation,
     test_slot_boundary_settings,
+    test_history_overrun,
     test_smoothing_gain_bits,
     test_case_files_read_back,
     test_cases_up_to_date,
