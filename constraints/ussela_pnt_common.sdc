@@ -17,7 +17,10 @@ set_timing_derate -late 1.05 -net_delay
 
 # The SRAM macros have a typical view only, so their delays carry 10% each
 # way in place of the cells' 5%, and their setup and hold checks 10% more.
+# The timer takes a setup check's derate from -late and a hold check's
+# from -early, so both are set.
 set sram_cells [get_lib_cells {*/fakeram7_256x256 */fakeram_256x64}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_check $sram_cells
+set_timing_derate -early 1.10 -cell_check $sram_cells
