@@ -337,40 +337,28 @@ pair_skew: $(FLOW_DIR)/6_final.odb $(HANDOFF_DIR)/ussela_pnt_SS.spef
 	@cat $(FLOW_DIR)/reports/pair_skew.txt
 
 # Sign-off
-# make signoff signs off release 1.2's database as make rebuilds it, then
-# applies release 1.3's metal-only ECO to a copy and signs that off. Each
-# sign-off run has the project's own checks beside it, on its own database
-# and views. Every part runs, and the target fails if any of them fails.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the block's run, and
-# ECO_SIGNOFF_FLAGS=--record from release 1.3's run.
+# make signoff runs the sign-off command on the routed block and, beside it,
+# the project's own checks on the same database and views. Every part runs,
+# and the target fails if any of them fails. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv from the run.
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG ?= signoff/ussela_pnt.toml
 SIGNOFF_OUT ?= build/signoff/ussela_pnt
 SIGNOFF_FLAGS ?=
-signoff: signoff_base signoff_eco
-
-# The project's own checks of the routed block in the flow folder $(1), with
-# the views in $(2), the spare check's connection list $(3), the four-state
-# simulation's design.json $(4) and netlist $(5), and the read-back in $(6)
-own_checks = \
-	$(MAKE) --no-print-directory FLOW_DIR=$(1) HANDOFF_DIR=$(2) -o $(1)/6_final.odb clock_report CLOCK_ODB=$(1)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory FLOW_DIR=$(1) HANDOFF_DIR=$(2) -o $(1)/6_final.odb sram_window || status=1; \
-	$(MAKE) --no-print-directory FLOW_DIR=$(1) HANDOFF_DIR=$(2) -o $(1)/6_final.odb pair_skew || status=1; \
-	$(MAKE) --no-print-directory FLOW_DIR=$(1) -o $(1)/6_final.odb slvt_share SLVT_CHECK_ODB=$(1)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory FLOW_DIR=$(1) -o $(1)/6_final.odb check_floorplan CHECK_ODB=$(1)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory FLOW_DIR=$(1) -o $(1)/6_final.odb spare_check SPARE_ODB=$(1)/6_final.odb \
-		SPARE_REFERENCE=$(FLOW_DIR)/4_scan.odb SPARE_CHANGES=$(3) || status=1; \
-	FLOW_DIR=$(1) bash scripts/scan_shift.sh $(2)/ussela_pnt.v || status=1; \
-	FOUR_STATE_DESIGN=$(4) bash scripts/four_state.sh || status=1; \
-	FOUR_STATE_DESIGN=$(4) bash scripts/four_state.sh $(5) || status=1; \
-	$(MAKE) --no-print-directory FLOW_DIR=$(1) HANDOFF_DIR=$(2) READBACK_DIR=$(6) -o $(1)/6_final.odb readback || status=1
-
-.PHONY: signoff_base signoff_eco base_check mask_report
-signoff_base: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds $(HANDOFF_VIEWS)
+own_check = $(MAKE) --no-print-directory -o $(FLOW_DIR)/6_final.odb $(1) || status=1
+signoff: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds $(HANDOFF_VIEWS)
 	@mkdir -p $(FLOW_LOGS); status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) > $(FLOW_LOGS)/signoff_run.log 2>&1 & signoff_pid=$$!; \
-	$(MAKE) --no-print-directory base_check || status=1; \
-	$(call own_checks,$(FLOW_DIR),$(HANDOFF_DIR),,design.json,$(HANDOFF_DIR)/ussela_pnt.v,$(READBACK_DIR)); \
+	$(call own_check,clock_report CLOCK_ODB=$(FLOW_DIR)/6_final.odb); \
+	$(call own_check,sram_window); \
+	$(call own_check,pair_skew); \
+	$(call own_check,slvt_share SLVT_CHECK_ODB=$(FLOW_DIR)/6_final.odb); \
+	$(call own_check,check_floorplan CHECK_ODB=$(FLOW_DIR)/6_final.odb); \
+	$(call own_check,spare_check SPARE_ODB=$(FLOW_DIR)/6_final.odb); \
+	bash scripts/scan_shift.sh $(HANDOFF_DIR)/ussela_pnt.v || status=1; \
+	bash scripts/four_state.sh || status=1; \
+	bash scripts/four_state.sh $(HANDOFF_DIR)/ussela_pnt.v || status=1; \
+	$(call own_check,readback); \
 	wait $$signoff_pid || status=1; \
 	cat $(FLOW_LOGS)/signoff_run.log; \
 	exit $$status
@@ -412,104 +400,5 @@ slvt_share: $(SLVT_CHECK_ODB)
 
 # What CI runs at every landing
 flow_ci: place check_floorplan placed_report
-
-# Metal-only ECO
-# Release 1.3 is release 1.2's database with spare and tie cells rewired by
-# the connection list ECO_CHANGES, made in a copy (ECO_DIR), so that make
-# still rebuilds release 1.2 from the head. Its RTL, model, bench and
-# specification are the head's with ECO_PATCH applied, in ECO_SOURCE, and
-# its synthesis from them serves the equivalence check alone.
-ECO_DIR ?= build/eco
-ECO_FLOW = $(ECO_DIR)/flow
-ECO_CHANGES ?= eco/release_1_3.connections
-ECO_PATCH ?= eco/release_1_3.patch
-ECO_SOURCE ?= build/eco_source
-ECO_CONFIG ?= eco/ussela_pnt.toml
-ECO_SIGNOFF_OUT ?= build/signoff/eco
-ECO_SIGNOFF_FLAGS ?=
-BASE_CHECKSUM ?= eco/release_1_2.def.sha256
-run_eco = FLOW_DIR=$(ECO_FLOW) FLOW_THREADS=$(THREADS) ECO_CHANGES=$(ECO_FLOW)/changes.txt $(1) QT_QPA_PLATFORM=offscreen \
-	$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/$(2).tcl > $(ECO_FLOW)/logs/$(3).log 2>&1 \
-	|| { tail -20 $(ECO_FLOW)/logs/$(3).log; exit 1; }
-
-.PHONY: eco_source eco_synth metal_eco eco_views metal_eco_trial
-
-# Timing of the ECO's start or result ($(1)) in both modes at every corner,
-# one session each. The first session on the result extracts its parasitics,
-# and the other five then run side by side.
-eco_report = FLOW_DIR=$(ECO_FLOW) FLOW_THREADS=2 ECO_CHANGES=$(ECO_FLOW)/changes.txt ECO_STATE=$(1) ECO_MODE=$$mode ECO_CORNER=$$corner \
-	$(OPENROAD) -no_init -no_splash -exit -threads 2 flow/metal_eco_report.tcl > $(ECO_FLOW)/logs/metal_eco_report_$(1)_$${mode}_$$corner.log 2>&1 \
-	|| { tail -20 $(ECO_FLOW)/logs/metal_eco_report_$(1)_$${mode}_$$corner.log; exit 1; }
-eco_reports = mode=func; corner=slow; $(eco_report); \
-	pids=""; \
-	for mode in func shift; do for corner in slow typical fast; do \
-		[ $$mode$$corner = funcslow ] || { ( $(eco_report) ) & pids="$$pids $$!"; }; \
-	done; done; \
-	for pid in $$pids; do wait $$pid || exit 1; done
-
-eco_source:
-	python3 eco/patched_source.py $(ECO_PATCH) $(ECO_SOURCE)
-
-# The patched RTL through the block's own synthesis settings
-eco_synth: eco_source
-	@rtl="$$(python3 -c "import json; print(' '.join(json.load(open('$(ECO_SOURCE)/design.json'))['files']))")"; \
-	$(MAKE) --no-print-directory synth FLOW_DIR=$(ECO_DIR)/synth FLOW_RTL="$$rtl" \
-		VERILOG_FILES="$$(for file in $$rtl; do printf '%s ' $(CURDIR)/$$file; done)"
-
-# Release 1.2's database must be the one that was signed off before any
-# change is applied to it.
-BASE_DEF ?= $(FLOW_DIR)/6_final.def
-base_check: $(FLOW_DIR)/6_final.odb
-	python3 scripts/base_check.py $(BASE_DEF) $(BASE_CHECKSUM)
-
-# A make that works on the ECO's own folder takes its database as built.
-ifneq ($(abspath $(FLOW_DIR)),$(abspath $(ECO_FLOW)))
-$(eval $(call content_stamp,metal_eco,$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(ECO_CHANGES) $(BASE_CHECKSUM) \
-	flow/metal_eco.tcl flow/metal_eco_report.tcl $(FLOW_SETUP)))
-
-metal_eco: $(ECO_FLOW)/6_final.odb
-$(ECO_FLOW)/6_final.odb: $(FLOW_STAMPS)/metal_eco.sum
-	$(MAKE) --no-print-directory base_check
-	rm -rf $(ECO_FLOW)
-	mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
-	cp $(FLOW_DIR)/6_final.odb $(ECO_FLOW)/start.odb
-	cp $(FLOW_DIR)/6_final.spef $(ECO_FLOW)/start.spef
-	cp $(FLOW_DIR)/scan_chains.txt $(ECO_FLOW)/scan_chains.txt
-	cp $(ECO_CHANGES) $(ECO_FLOW)/changes.txt
-	@$(call eco_reports,start)
-	@$(call run_eco,,metal_eco,metal_eco)
-	@$(call eco_reports,6_final)
-	@cd $(ECO_FLOW)/reports && cat metal_eco.txt metal_eco_timing_start_func_slow.txt metal_eco_timing_6_final_func_slow.txt
-endif
-
-# The ECO's GDS, extracted timing, picture and hand-off views, made by this
-# makefile's own rules on the ECO's folder, with its database taken as built
-eco_views: $(ECO_FLOW)/6_final.odb
-	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) HANDOFF_DIR=$(ECO_DIR)/handoff -o $(ECO_FLOW)/6_final.odb \
-		$(ECO_FLOW)/6_final.gds final_report handoff
-
-# Shapes and wires of the ECO against release 1.2
-mask_report: $(ECO_FLOW)/6_final.odb
-	@mkdir -p $(ECO_FLOW)/reports
-	python3 scripts/mask_report.py $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.def $(ECO_FLOW)/6_final.gds $(ECO_FLOW)/6_final.def \
-		$(ECO_FLOW)/reports/mask_report.txt
-
-signoff_eco: eco_views eco_synth
-	@mkdir -p $(ECO_FLOW)/logs; status=0; \
-	$(SIGNOFF) run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) -j $(THREADS) $(ECO_SIGNOFF_FLAGS) > $(ECO_FLOW)/logs/signoff_run.log 2>&1 & signoff_pid=$$!; \
-	$(MAKE) --no-print-directory mask_report || status=1; \
-	$(call own_checks,$(ECO_FLOW),$(ECO_DIR)/handoff,$(ECO_CHANGES),$(ECO_SOURCE)/design.json,$(ECO_DIR)/handoff/ussela_pnt.v,$(ECO_DIR)/readback); \
-	wait $$signoff_pid || status=1; \
-	cat $(ECO_FLOW)/logs/signoff_run.log; \
-	exit $$status
-
-# Connection list of the trial: the nearest free spare buffer into the
-# longest net of the worst setup path at SS of the build in ECO_FROM
-ECO_FROM ?= $(FLOW_DIR)
-ECO_TRIAL_CHANGES ?= $(ECO_DIR)/trial_changes.txt
-metal_eco_trial:
-	FLOW_DIR=$(ECO_FROM) FLOW_THREADS=$(THREADS) ECO_CHANGES=$(ECO_TRIAL_CHANGES) \
-		$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/metal_eco_trial.tcl
-	@cat $(ECO_TRIAL_CHANGES)
 
 .DEFAULT_GOAL := $(FLOW_DEFAULT_GOAL)
