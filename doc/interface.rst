@@ -32,8 +32,8 @@ Port                Dir    Width  Clock     Function
 ``out_tone1``       out    32     core_clk  Corrected tone of layer 1
 ``out_index``       out    11     core_clk  Tone index
 ``out_sym_first``   out    1      core_clk  First tone of a symbol
-``out_slot_first``  out    1      core_clk  As at the input, on the first tone
-``out_burst_end``   out    1      core_clk  As at the input, on the first tone
+``out_slot_first``  out    1      core_clk  As at the input, on the first tone, 0 on every other
+``out_burst_end``   out    1      core_clk  As at the input, on the first tone, 0 on every other
 ``csr_req``         in     1      reg_clk   Request level of the four-phase handshake
 ``csr_write``       in     1      reg_clk   1 for a write, 0 for a read
 ``csr_addr``        in     12     reg_clk   Word address
@@ -68,9 +68,10 @@ read only on a beat with ``in_sym_first``.
 stage has released. It also falls when a symbol's first beat finds all three
 buffers busy, and it rises again when the equalizer frees one. It also holds a
 beat that would end a symbol while the trackers have not yet taken the totals
-of the symbol before, which only a run of very short symbols can cause. At the
-planned rate of one symbol every 8,920 cycles it never falls, and it falls for
-no other reason.
+of the symbol before, which a symbol of fewer than about 270 tones right
+behind another can cause. It also falls for one or two cycles after a first
+beat that closes a short symbol. At the planned rate of one symbol every 8,920
+cycles it never falls, and it falls for no other reason.
 
 ``core_rst_n`` passes a two-flop synchronizer. ``in_ready`` and ``out_valid``
 are low from the third rising edge of ``core_clk`` at which ``core_rst_n`` is
@@ -129,7 +130,8 @@ as they arrived with the symbol's first tone.
 Symbol ``n`` is output once the totals of symbol ``n+1`` are final, or at
 once after its own totals where it carries ``in_burst_end``. With
 ``out_ready`` high the last beat of symbol ``n`` leaves within 2,300 cycles of
-the last input beat of symbol ``n+1`` at L = 2 (3,900 at L = 1). A
+the last input beat of symbol ``n+1`` at L = 2 (3,900 at L = 1). For a
+short symbol this is the first beat that closes it. A
 burst-end symbol is drained right after the symbol before it, so its last
 beat leaves within 4,100 cycles (7,100 at L = 1) of its own last input beat.
 These bounds hold when each symbol ends at least 250 cycles after the one
@@ -205,7 +207,7 @@ in a register read 0.
 Register               Address     Access  Fields                                       Reset
 =====================  ==========  ======  ===========================================  ============
 ID                     0x000       R       31:8 identification, 7:0 revision            0x504E5402
-CONTROL                0x001       W       0 commit (write 1 to arm a load)             0
+CONTROL                0x001       W       0 commit (write 1 to arm a load), reads 0    0
 STATUS                 0x002       R, W1C  0 commit_pending (R), 1 settled (R),         0x0000_0006
                                            2 core_reset, 3 index_error,
                                            4 marker_error, 5 short_symbol,
@@ -224,6 +226,7 @@ HISTORY_STATUS (h)     0x040+h     R       0 valid, 31:16 slot count of half h  
 HISTORY_MASK (h)       0x042+h     R       15:0 TRP 0 written mask, 31:16 TRP 1 mask    0
 HISTORY_LOW            0x200+2a    R       Bits 31:0 of tap store word ``a``            none
 HISTORY_HIGH           0x201+2a    R       Bits 63:32 of the word of the last low read  none
+                                           (the holding register is not reset)
 =====================  ==========  ======  ===========================================  ============
 
 The STATUS bits ``core_reset``, ``index_error``, ``marker_error``,
@@ -246,7 +249,11 @@ cycle that follows, and ``history_overrun`` is set at edge n + 2. A first beat
 that waits in the block starts its symbol later, and the bit is then set at
 the end of the cycle after that start. A first beat waits one cycle when it
 closes a short symbol, longer while the end of that symbol is held (section
-Tone input), and until a buffer is free when it finds all three busy. A clear
+Tone input), and until a buffer is free when it finds all three busy. The
+short symbol is closed before the beat waits for a buffer. ``index_error``,
+``marker_error`` and ``short_symbol`` are set at the same edges, at edge n + 2
+for a beat that moves at edge n and is checked at once, and later for a beat
+that waits in the block. A clear
 that takes effect in the cycle before the edge that sets the bit leaves it set,
 and a clear in any later cycle clears it.
 
@@ -300,8 +307,9 @@ Commit and slot start                        The load uses the state before the 
                                              taken at the following slot start.
 Host write to a staging register and a       The load takes the value before the write.
 load of the active bank
-Host clear of a sticky bit and a new event   The bit stays set. For ``history_overrun`` the event's cycle
-                                             is the one before the edge that sets the bit (section
+Host clear of a sticky bit and a new event   The bit stays set. For ``history_overrun``, ``index_error``,
+                                             ``marker_error`` and ``short_symbol`` the event's cycle is
+                                             the one before the edge that sets the bit (section
                                              Registers).
 Two HISTORY_LOW reads before a HISTORY_HIGH  The high read returns the later word.
 History read of the half being filled        Returns the word as it stands. The mask shows which symbols

@@ -220,7 +220,8 @@ The unit ``reciprocal`` takes an unsigned 32-bit ``d`` and returns a mantissa
    and ``y = usat(y1, 17)`` limited to at most 65536.
 
 The relative error is at most 7.3e-5 (about 2^-13.7) over every 24-bit
-mantissa, largest just above a table boundary such as ``d = 2^k``. The same unit
+mantissa, largest just below the boundary of entries 1 and 2
+(``u = 0x83FFB3``). The same unit
 serves the count divisions, the Kalman gains and the tap deriver, as one
 instance in the arithmetic engine.
 
@@ -240,6 +241,10 @@ Here ``(y0n, e0n)`` is the reciprocal of ``N0`` and ``(y1n, e1n)`` that of
 
 The subtraction removes the CPE tap's share of the side correlations, which
 is as large as the ICI itself (see the design review record, finding R1).
+Because ``z0`` also holds ``(ap conj(C) + am C) / (2 N0)``, the subtraction
+takes part of the side taps as well. The side observations come out low by
+about ``|C|^2 / (4 N0 N1)`` of the side tap, about 1% for random pilots and up
+to a quarter for seeds with few ones, such as the reset values 1 and 2.
 The CPE observation is present when ``N0 > 0``, and the side observations
 when ``N1 > 0``. An absent observation still has the value that the formulas
 give (zero), but its gain is forced to zero.
@@ -337,8 +342,11 @@ is high while that count is zero. A load is held back while ``settled`` is
 low, so the active bank never changes under a stage that has still to take
 its copy. Every symbol is therefore processed entirely with the settings of
 its own slot, and the host can write the staging registers again as soon as
-``commit pending`` has cleared. With slots of one or two symbols a load can
-wait for a later slot start, and ``commit pending`` stays set until then.
+``commit pending`` has cleared. A load needs a slot start at which
+``settled`` is high. Slots of one symbol at the planned rate never give one,
+so a load then waits for the slot start after a slot of two or more symbols,
+a burst end or a pause of about 11,000 cycles, and ``commit pending`` stays
+set until then.
 
 A commit in the same cycle as a slot start is taken at the following slot
 start. Writes into the staging registers while ``commit pending`` is set are
