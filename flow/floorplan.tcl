@@ -79,9 +79,10 @@ while {[llength $unloaded] > 0} {
 puts "removed $removed unloaded cells"
 
 # Outline
-# The core is sized from cell and macro area at 54%, as the flow's
-# CORE_UTILIZATION counts it, portrait at the aspect ratio of the plan.
-initialize_floorplan -utilization 54 -aspect_ratio 1.146 -core_space 1.08 -site asap7sc7p5t
+# The die, core and rows are those of release 1.2, whose synthesized cells
+# and macros sized the core at 54% at the plan's aspect ratio. They are kept,
+# so that a new layout drops into the chip where the last one sat.
+initialize_floorplan -die_area {0 0 203.856 233.304} -core_area {1.08 1.08 202.770 232.200} -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl
 
 # Routing layers
