@@ -292,6 +292,14 @@ the half is valid, its slot count is the one expected, and the symbol's mask
 bit is set. A core reset clears the valid flags, the slot counts and the
 masks, but not the tap store itself.
 
+A symbol's four words and its mask bit are written once the deriver has taken
+the tap sets of the trackers' pass for that symbol. When the trackers are idle
+at the symbol's last tone, as they are behind every full symbol, this is at
+most 604 cycles after that tone (600 for TRP 0). A short symbol ends only at
+the beat that closes it, and a symbol that finds the trackers busy with
+earlier symbols waits for them, so their words come later. A core reset
+before the write cancels it.
+
 Concurrent requests
 -------------------
 
