@@ -475,3 +475,20 @@ Not done
 - The new ``band_edge`` was run on the release 1.1 netlists' gate-level
   benches of ``signoff-f`` with one random start each (BENCH PASS, 33 s on
   the final netlist), not by the gate-level check of the command.
+
+Release 1.3.1
+-------------
+
+With release 1.3's function folded into the head, the command draws its
+mutants from the new RTL. The landing test at commit a5aaae2 (``signoff run
+... --only lock,design,bench,coverage,mutants -j 4``) caught 26 of 30 (86.7%,
+85% needed) and 20 of 20 control mutants, with mutant 26 set aside by the
+command's rule. The survivors are mutants 0 and 22, which no input can
+reach (see above), mutant 3, which the buffer monitor catches, and mutant 14,
+the read enable of layer 0's buffer 1 stuck at 1 in that buffer's chip
+enable. Mutant 14 enables an idle buffer, so its reads are never captured and
+no port shows it. The buffer monitor catches it as it catches mutant 3:
+``tests/buffers/run_buffer_monitor.sh build/buffer_monitor_stuck
+tests/buffers/enable_stuck.patch`` failed all 12 runs (418 s), each reporting
+more reads than output beats, for example ``layer 0: 20896 reads for 4752
+output beats`` in ``no_noise``.
