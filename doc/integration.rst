@@ -264,16 +264,17 @@ cluster.
 Region       Clusters  Spares  Flops (by origin)  Farthest flop from a
                                                   spare of any kind
 ===========  ========  ======  =================  ====================
-West         53        689     5,910              14.1 um
-Corner       8         104     609                13.0 um
-Middle band  36        468     2,817              13.5 um
-Channels     0         0       169                31.9 um
-Total        97        1,261   9,505
+West         53        689     5,850              13.5 um
+Corner       8         104     635                13.0 um
+Middle band  36        468     2,835              13.4 um
+Channels     0         0       187                33.0 um
+Total        97        1,261   9,507
 ===========  ========  ======  =================  ====================
 
 The figures are those of the spare check on the final database of run
-``release-e``, whose spares are 1.9% of its 67,990 placed cells. Flops in
-the channels are reported but not held to the reach.
+``release-h`` (in ``signoff-j``), whose spares are 1.9% of its 67,644 placed
+cells. Flops in the channels are reported but not held to the reach. No
+spare is used.
 
 Every spare is named ``spare_<region>_<NN>_<kind>_<k>`` and is fixed. The
 combinational spares and the tie cells are dont_touch, their outputs are open
@@ -316,76 +317,27 @@ For example, a spare buffer is put ahead of two loads of net ``n1`` by
    connect load_a/A eco_buffer
    connect load_b/B eco_buffer
 
-Release 1.3 is such a fix. Its connection list,
-``eco/release_1_3.connections``, rewires 16 spares of four west clusters
-(section Release 1.3 of the specification). The stage copies release 1.2's
-database, its extracted parasitics and its chain list into ``build/eco/flow``,
-times the copy in both modes at SS, TT and FF, rewires the cells, takes up
-the wires of every touched net (37 nets in release 1.3) and routes them
-again, and times the result on newly extracted parasitics. The detailed
-router walks the whole die even for a few nets, which took 25 minutes and
-29 GB of memory at eight threads (run ``eco-13a``), so it must not run
-beside another routing run on a 48 GB machine. A fix is timed for hold at
-FF on the endpoints that it touches, and a spare buffer or the cluster's
-inverters serve as delay where hold needs it.
-
-Release 1.3 changes the masks of M1 to M6 and V1 to V5 and no other layer.
-The project's mask report compared its GDS and DEF with release 1.2's (run
-``signoff-i``): every base layer, every placed cell and every cell's content
-are unchanged, and the wires of 70 nets changed. Of these, 37 are the nets
-that the stage took up, 14 are clock nets whose wires the router rewrote
-beside them (the ``core_clk`` and ``reg_clk`` trunks among them), and 19 are
-other neighbours.
-
-=====  ===========  ========  =====================================
-Layer  Shapes       Shapes    Area added / removed (um2)
-       added        removed
-=====  ===========  ========  =====================================
-M1     151          139       0.060 / 0.055
-V1     151          139       0.049 / 0.045
-M2     1,233        1,066     3.137 / 2.868
-V2     581          479       0.188 / 0.155
-M3     1,328        1,028     6.721 / 6.088
-V3     218          128       0.094 / 0.055
-M4     449          246       4.590 / 2.142
-V4     56           16        0.032 / 0.009
-M5     89           28        3.712 / 1.573
-V5     2            1         0.002 / 0.001
-M6     4            2         0.154 / 0.047
-=====  ===========  ========  =====================================
-
-The fix used 16 of the 1,261 spares, all in the west. The spares left for
-later fixes, from the spare check of the same run, are
-
-===========  ======  ======  ======  ======  ======  ======  ======
-Region       Spares  INV     NAND2   NOR2    NOR3    AO21    OA21
-                     left    left    left    left    left    left
-===========  ======  ======  ======  ======  ======  ======  ======
-West         673     102     52      51      50      52      51
-Corner       104     16      8       8       8       8       8
-Middle band  468     72      36      36      36      36      36
-Total        1,245   190     96      95      94      96      95
-===========  ======  ======  ======  ======  ======  ======  ======
-
-with 95 spare flops and 97 or 96 of every other kind. Clusters west 10, 12,
-13 and 17 near the register file have lost the kinds that release 1.3
-used, so a later fix there takes those kinds from a neighbouring cluster.
+Release 1.3 was such a fix on release 1.2. It rewired 16 spares of four west
+clusters and changed the masks of M1 to M6 and V1 to V5 alone (run record
+Release 1.3). Release 1.3.1 carries release 1.3's function in its RTL and is
+a new layout, so every mask differs from release 1.3's, and all 1,261 spares
+are free again. The stage's scripts and release 1.3's connection list stay
+in the tree for rebuilding release 1.3, but the head's make does not run
+them (section Rebuilding the releases).
 
 Rebuilding the releases
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The head rebuilds release 1.2 and release 1.3 together. In a fresh checkout
-with an empty ``build/``, ``make -j4 THREADS=8 handoff`` builds release 1.2's
-database and views (95 minutes on 15 cores in run ``release-g``), and
-``make THREADS=8 signoff`` then signs off release 1.2, applies the ECO and
-signs off release 1.3, whose views it writes to ``build/eco/handoff``. The
-base check stops the ECO unless the rebuilt DEF equals release 1.2's
-signed-off DEF. The synthesis stamp holds the thread count and the
-checkout's absolute path, so a build repeats exactly only at eight threads,
-and a build made in one checkout synthesizes again when used from another
-(the later stages then find their inputs unchanged and stop at the
-floorplan). Release 1.3's views are committed in ``handoff/release_1_3``,
-release 1.2's in ``handoff/``.
+The head builds release 1.3.1. In a fresh checkout with an empty ``build/``,
+``make -j4 THREADS=8 handoff`` builds its database and views, and ``make
+THREADS=8 signoff`` signs it off with every own check beside it (runs
+``release-h`` and ``signoff-j``). The synthesis stamp holds the thread count
+and the checkout's absolute path, so a build repeats exactly only at eight
+threads, and a build made in one checkout synthesizes again when used from
+another. Releases 1.2 and 1.3 are built together at commit b0d45a2 by the
+same two commands, where make rebuilds release 1.2, holds its DEF to the
+signed-off one, applies release 1.3's connection list to a copy and signs
+off both. The views of each release stand in ``handoff/`` at its own commit.
 
 Timing model
 ------------
@@ -451,8 +403,9 @@ hold at every corner (34.3 ps at FF in ``release-d``), so that they are not
 the first inputs to fail when the chip's clock comes late.
 
 The SRAM macros have typical Liberty only. Every path through them is timed
-at every corner with that view and a 10% derate, so the model's arcs that
-touch them are estimates.
+at every corner with that view, 10% on the macros' delays each way and 10%
+more on their setup and hold checks, so the model's arcs that touch them are
+estimates.
 
 Register map
 ------------
@@ -460,12 +413,11 @@ Register map
 The register port and its registers are given in the interface
 specification, sections Register handshake, Registers, Tap history and
 Concurrent requests. The host must reset its register master with
-``reg_rst_n`` (section Resets above). Release 1.3 changes two registers,
-and the interface specification of release 1.3, which ``make eco_source``
-writes into its copy of the sources, gives them in full.
+``reg_rst_n`` (section Resets above). Release 1.3 changed two registers,
+which release 1.3.1 keeps.
 
 ==========  =======  ==============================  ==============================
-Register    Address  Releases 1.0 to 1.2             Release 1.3
+Register    Address  Releases 1.0 to 1.2             Releases 1.3 and 1.3.1
 ==========  =======  ==============================  ==============================
 ID          0x000    0x504E5401                      0x504E5402, bits 7:0 are the
                                                      revision

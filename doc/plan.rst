@@ -531,6 +531,13 @@ floorplan stage sizes the core before the spare cells exist, and the spares'
 clusters take free sites in the west, the tap store's corner and the middle
 band (section Spare cells and ECOs).
 
+From release 1.3.1 the floorplan stage takes the die and the core as the
+figures above, in place of sizing the core from the synthesized area, so that
+a new netlist keeps the outline, the rows and the pins that the chip uses.
+The netlist of release 1.3.1 takes 7,678.8 um2 of cells at the floorplan, a
+start utilization of 53.9%, which the floorplan check holds within 0.5
+points of 54%.
+
 Clock tree
 ----------
 
@@ -618,11 +625,16 @@ clock pin that arrives d ps later gives its read data 1.05 d ps less setup
 and its inputs 1.05 d ps less hold at the 5% derate, and the reverse for an
 earlier pin. From the worst slack of the read data into the lane and the tap
 store's readers and of the address, data and enables into each macro, at SS
-and at FF with the macros' 10% derate, each SRAM has a range of offsets in
-which every one of these paths still passes. In release 1.0 (run
-``window-a``) the tightest range ran from 16.2 ps to 170.1 ps ahead at SS,
-bounded late by input hold at FF (19.2 ps of slack at the address of
-``u_layer0_buffer1``) and early by the read hold of the tap store. The skew
+and at FF with the macros' 10% derates on their delays and on their setup
+and hold checks, each SRAM has a range of offsets in which every one of these
+paths still passes. In release 1.3.1 (run ``signoff-j``, commit 89b8aa9) the
+window common to all seven runs from 20.5 to 177.9 ps ahead at SS, bounded
+late by input hold at FF (14.5 ps of slack at the write data of the tap
+store) and early by the tap store's read hold (136.4 ps at SS). The tightest
+input hold at FF is 12.7 ps, at the write data of ``u_layer1_buffer0``, and
+every SRAM clock lies inside its own range, 15.7 to 36.2 ps ahead at SS.
+Release 1.0 (run ``window-a``), timed without the hold checks' derate, gave
+16.2 to 170.1 ps. The skew
 limit of 80 ps over every sink, SRAM pins included, bounds the early side
 more tightly, at about 60 ps for that tree. The 20 to 40 ps of the first plan
 was therefore a design choice inside this window, and the flow's own SRAM
@@ -648,24 +660,30 @@ every pin of both trees by kind (the clock mux, tree buffers and inverters,
 clock gates, the SRAM clock gates, the lockup latch, registers and SRAM
 clock pins) in each mode at SS, TT and FF. The tree buffers' own output
 edges are 1.34 times slower at SS than at TT (57.3 against 42.8 ps in
-release 1.2), so 60 ps at TT corresponds to 80 ps at SS. The next release
-that changes the base layers builds both trees to 80 ps at SS at every pin.
-Release 1.3 keeps release 1.2's tree, and two kinds of pin read above that
-limit at SS in both releases, beside the register pins:
+release 1.2), so 60 ps at TT corresponds to 80 ps at SS. Release 1.4, the
+planned base-layer respin, builds both trees to 80 ps at SS at every pin.
+Release 1.3.1 changes the base layers for the SRAMs' hold derate alone and
+keeps the tree stage as it is. Its tree reads above 80 ps at SS on four kinds
+of pin, beside the register pins (run ``signoff-j``, functional mode):
 
 =====================================  ===========  ===========  =========================================
 Kind                                   SS (ps)      TT (ps)      Worst pin
 =====================================  ===========  ===========  =========================================
-SRAM clock gate CLK                    82.4         74.9         ``u_layer1_buffer2.u_clock_gate.u_cell``
-Tree buffer input                      80.9         73.1         ``clkbuf_leaf_36_core_clk``
-Register CLK                           60.6         42.5         ``layer[0].u_tracker.state_q[0][13]``
+SRAM clock gate GCLK                   159.6        104.5        ``u_layer1_buffer2.u_clock_gate.u_cell``
+SRAM clock pin                         120.0        78.9         ``u_layer1_buffer2.u_macro``
+Tree buffer input                      104.7        102.7        ``clkbuf_leaf_11_core_clk``
+SRAM clock gate CLK                    103.0        100.8        ``u_layer1_buffer0.u_clock_gate.u_cell``
+Register CLK                           58.6         41.0         ``u_engine.divider.exponent_stage[6][3]``
 =====================================  ===========  ===========  =========================================
 
-This stays an open item of release 1.3, with the figures of its release run
-in the sign-off report. The SRAM clock gates hang on upper tree nets chosen
-for their arrival (section Clock tree), which are long at those gates, and
-the next base-layer release gives each of them a tree buffer of its own
-near the gate.
+Release 1.3 read 82.4 ps at the SRAM clock gates' CLK pins and 80.9 ps at the
+tree buffers' inputs at SS. The SRAM clock gates hang on upper tree nets
+chosen for their arrival (section Clock tree), which are long at those gates,
+and the tree stage sizes each gate for the SRAM's arrival, so the gate of
+``u_layer1_buffer2`` came out as an ICGx2 driving its macro's clock pin.
+Release 1.4 gives each of these gates a tree buffer of its own near the gate
+and bounds the slew when it picks a tap or a size. Until then this is an open
+item, with the figures of the release run in the sign-off report.
 
 Power grid
 ----------
@@ -1059,39 +1077,36 @@ nothing and fail the frozen check. A change that keeps the logic, such as a
 spare buffer put into one net, keeps ``logic`` as well. Release 1.2 tried the
 stage once, on a copy of its own build, with such a buffer in a long net of
 the worst setup path. That trial kept the logic, so it used no spare flop,
-no constant one and no RTL patch. Release 1.3 makes the first functional
+no constant one and no RTL patch. Release 1.3 made the first functional
 change in this way (section Release 1.3 below).
+
+The stage's scripts, release 1.3's patch, connection list, sign-off
+configuration and planted faults, and the checks of the rebuilt base and of
+the masks stay in the tree, but the head's make no longer runs them. The
+head's sources carry release 1.3's function, so its layout is a new base
+(section Release 1.3.1), to which release 1.3's connection list does not
+apply. They run from the commit that the README names for releases 1.2 and
+1.3.
 
 Release 1.3
 ~~~~~~~~~~~
 
-Release 1.3 is release 1.2 with two changes to the register file that
-software can see, made in the metal and via layers alone. STATUS bit 6,
-``history_overrun``, records the seventeenth symbol of a slot: a symbol that
-starts without ``in_slot_first`` while POSITION 19:16 is 15. Its symbol
-number wraps to 0 and its tap history overwrites that of the slot's first
-symbol, which the host could not tell before. The bit is sticky like the
-other error bits. ID bits 7:0 become the revision, 1 in releases 1.0 to 1.2
-and 2 from release 1.3, so ID reads 0x504E5402 and software can tell whether
-bit 6 exists. Every later metal-only release that software can see raises
-the revision. The interface specification of release 1.3 gives the bit, the
-cycle in which it sets and its place in the malformed-input and
-concurrent-requests tables.
+Release 1.3 adds two changes to the register file that software can see.
+STATUS bit 6, ``history_overrun``, records the seventeenth symbol of a slot:
+a symbol that starts without ``in_slot_first`` while POSITION 19:16 is 15. Its
+symbol number wraps to 0 and its tap history overwrites that of the slot's
+first symbol, which the host could not tell before. The bit is sticky like
+the other error bits. ID bits 7:0 become the revision, 1 in releases 1.0 to
+1.2 and 2 from release 1.3, so ID reads 0x504E5402 and software can tell
+whether bit 6 exists. The interface specification gives the bit, the cycle in
+which it sets and its place in the malformed-input and concurrent-requests
+tables.
 
-The head keeps release 1.2's RTL, model, bench, vectors and interface
-specification, so that make rebuilds release 1.2's database and the block's
-own sign-off still signs it off. Release 1.3's version of these files is the
-patch ``eco/release_1_3.patch``, which ``make eco_source`` applies to a copy
-in ``build/eco_source``. The copy's bench runs in the landing test, and its
-synthesis (``make eco_synth``) serves the equivalence check alone. Before
-the ECO touches the rebuilt database, the base check holds its DEF to the
-committed checksum of release 1.2's final DEF, built at eight threads.
-
-The ingress's start logic ends the block's worst register paths, so the ECO
-hangs no gate on it. The event is formed one cycle after the symbol starts,
-from register outputs only: the ingress's registered start strobe
-(``stream_first``), its registered slot start strobe and a spare flop that
-holds POSITION 19:16 == 15 each cycle. In RTL terms
+The ingress's start logic ends the block's worst register paths, so the event
+is formed one cycle after the symbol starts, from register outputs only: the
+ingress's registered start strobe (``stream_first``), its registered slot
+start strobe and a flop that holds POSITION 19:16 == 15 each cycle. In RTL
+terms
 
 ``symbol_fifteen <= position[19:16] == 15``
 
@@ -1101,145 +1116,24 @@ holds POSITION 19:16 == 15 each cycle. In RTL terms
 
 where ``symbol_fifteen`` has no reset, because POSITION is reset to symbol
 0. The read multiplexer adds the bit to bit 6 of STATUS, and ID bits 1:0 read
-10 in place of 01. The flops and registers of release 1.2's netlist keep
-their inverted outputs, so the connection list taps the inverted nets where
-they exist.
+10 in place of 01.
 
-================  ==============  ===========  ================================================
-Term              Cluster         Cells        Connections
-================  ==============  ===========  ================================================
-Symbol 15         west 13         NOR3, INV,   NOR3 of the inverted tag symbol bits 27 to 29
-                                  NOR2, SDFH   (POSITION 16 to 18), inverted, NOR2 with bit 30
-                                               inverted, into the flop's D
-Host clear        west 13         NAND2, INV   The STATUS write strobe and write data bit 6
-Event             west 10         INV, NOR3    ``stream_first`` inverted, the slot start
-                                               strobe, the symbol 15 flop's QN
-Sticky bit        west 17         NOR2, OA21,  Hold term from the flop's QN and the clear,
-                                  SDFH         OR with the event, AND with the inverted core
-                                               reset, into D
-STATUS bit 6      west 17, 12     NOR3, XOR2   Address 0x002 decode (inverted), history_read
-                                               and the flop's QN into the NOR3. The XOR2 is cut
-                                               into read data bit 6 ahead of its register, since
-                                               every other source of that bit is 0 while STATUS
-                                               is selected
-ID bits 1:0       west 12         INV, AO21,   Address 0x000 decode (inverted): its inverse and
-                                  OA21         the inverse of history_read set bit 1 through the
-                                               AO21, and the OA21 clears bit 0
-================  ==============  ===========  ================================================
+Release 1.3 made this change in the metal and via layers of release 1.2,
+from 16 spare cells of four west clusters. Its connections, the spares that
+it used and the timing of every new and tapped path are given in the run
+record Release 1.3.
 
-Each used spare, with the nearest pin of the farthest existing net that it
-joins (Manhattan distance between cell centres on the final database of
-release 1.2), is
+Release 1.3.1
+~~~~~~~~~~~~~
 
-==========================  =========  ===============================================  ========
-Spare                       Cell       Joins                                            Distance
-==========================  =========  ===============================================  ========
-``spare_west_13_nor3_0``    NOR3x2     Tag symbol bits 27 to 29                         7.8 um
-``spare_west_13_inv_0``     INVx2      The NOR3 (within the cluster)                    0.7 um
-``spare_west_13_nor2_0``    NOR2x2     Tag symbol bit 30                                2.2 um
-``spare_west_13_flop_0``    SDFHx2     The NOR2 (within the cluster)                    0.4 um
-``spare_west_13_nand2_0``   NAND2x2    STATUS write strobe, write data bit 6            13.2 um
-``spare_west_13_inv_1``     INVx2      The NAND2 (within the cluster)                   0.6 um
-``spare_west_10_inv_0``     INVx2      Slot start strobe                                13.1 um
-``spare_west_10_nor3_0``    NOR3x2     Start strobe, the symbol 15 flop in west 13      27.6 um
-``spare_west_17_nor2_0``    NOR2x2     Its flop, the clear from west 13                 16.3 um
-``spare_west_17_oa21_0``    OA21x2     Inverted core reset, the event from west 10      41.2 um
-``spare_west_17_flop_0``    SDFHx2     The OA21 (within the cluster)                    1.5 um
-``spare_west_17_nor3_0``    NOR3x2     Address 0x002 decode, ``history_read``           18.7 um
-``spare_west_12_xor2_0``    XOR2x2     Read data bit 6, the NOR3 in west 17             15.5 um
-``spare_west_12_inv_0``     INVx2      Address 0x000 decode                             1.6 um
-``spare_west_12_ao21_0``    AO21x2     Read data bit 1, inverted ``history_read``       8.7 um
-``spare_west_12_oa21_0``    OA21x2     Read data bit 0, ``history_read``                8.9 um
-==========================  =========  ===============================================  ========
-
-The fix takes 16 cells of four clusters, all in the west region: six of
-west 13, two of west 10 and four each of west 17 and west 12. The flop of
-west 13 holds ``symbol_fifteen`` and that of west 17 holds the bit itself,
-so its QN is the bit's inverse. Both flops keep their clock, scan enable and
-place in their chains, and their QN nets gain the new loads beside the next
-flop's scan input. The read data registers load only through the read clock
-gate, whose enable is the read strobe and which stays closed in reset, so a
-term added ahead of them acts only in the cycle of a load. The address
-decodes that the list taps cover all twelve address bits. The connection list
-names the nets of release 1.2's final netlist that it taps.
-It cuts three nets, read data bits 0, 1 and 6 ahead of their registers, and
-taps seventeen: the inverted tag symbol bits (``net8523``, ``_005713_``,
-``_005714_``, ``_000675_``), the inverted start and slot start strobes
-(``_000667_``, ``_000669_``), the STATUS write strobe (``_057852_``), write
-data bit 6 (``net6305``), the inverted core reset (``net7819``), the
-inverted decodes of addresses 0x002 and 0x000 (``_025449_``, ``_024801_``),
-``history_read`` and its inverse (``_024811_``, ``net8466``, ``net8520``),
-and the three read data nets (``_016546_``, ``_016529_``, ``_016518_``).
-The farthest tap lies 18.7 um from its spare (the 0x002 decode), the others
-within 13.2 um, and the longest new net, the event, runs 41 um from west 10
-to west 17. The reach of 15 um places the spares and does not bound a fix,
-whose paths are judged by their slack. The ECO's timing report gives the
-setup and hold through every rewired pin and through the driver of every
-tapped net in both modes at SS, TT and FF, before and after the change. On
-the ECO's database (run ``eco-13a``, functional mode, 5% OCV) the five
-endpoints of the change read:
-
-==============================  ==========================  ==========================
-Endpoint                        Setup at SS / TT / FF (ps)  Hold at SS / TT / FF (ps)
-==============================  ==========================  ==========================
-Symbol 15 flop, D               696.2 / 782.9 / 828.5       79.5 / 45.7 / 24.6
-Sticky bit flop, D              357.4 / 548.5 / 646.7       95.7 / 64.9 / 40.5
-Read data bit 6, D              255.7 / 484.1 / 605.0       88.2 / 59.9 / 45.8
-Read data bit 1, D              268.2 / 470.9 / 581.7       81.7 / 53.2 / 36.9
-Read data bit 0, D              292.7 / 495.0 / 606.6       76.8 / 49.6 / 34.3
-==============================  ==========================  ==========================
-
-Release 1.2 read 322.3, 309.0 and 337.0 ps of setup at SS on read data bits
-6, 1 and 0, so the XOR2 and its detour cost bit 6 66.6 ps. Through the driver
-of each tapped net, which covers its old loads and its new branch, the
-report reads (functional mode, release 1.2 in parentheses at SS):
-
-===========================  ================================  ==========================
-Tapped net                   Setup at SS / TT / FF (ps)        Hold at SS / TT / FF (ps)
-===========================  ================================  ==========================
-``net8523``                  561.7 (572.7) / 679.0 / 741.5     118.4 / 76.5 / 51.2
-``_005713_``                 594.4 (618.1) / 704.5 / 762.7     59.9 / 40.6 / 27.3
-``_005714_``                 584.0 (611.6) / 698.3 / 759.5     60.1 / 42.2 / 29.3
-``_000675_``                 634.4 (653.5) / 731.5 / 783.3     79.5 / 45.7 / 24.6
-``_000667_``                 737.8 (770.0) / 803.4 / 836.2     89.8 / 58.7 / 40.1
-``_000669_``                 521.2 (538.0) / 648.6 / 717.0     55.9 / 38.5 / 26.3
-``_057852_``                 422.0 (510.9) / 588.2 / 680.6     268.2 / 191.4 / 146.7
-``net6305``                  615.4 (642.3) / 736.5 / 799.4     untimed
-``net7819``                  317.2 (317.5) / 499.5 / 592.7     390.4 / 275.3 / 208.2
-``_025449_``                 388.1 (414.6) / 566.1 / 666.9     untimed
-``_024801_``                 395.2 (436.4) / 579.8 / 683.6     untimed
-``_024811_``                 323.6 (330.2) / 485.3 / 572.0     85.4 / 57.0 / 43.1
-``net8466``                  551.5 (561.2) / 673.8 / 736.0     152.3 / 101.3 / 73.5
-``net8520``                  517.8 (518.2) / 644.8 / 711.4     82.2 / 54.4 / 41.3
-``_016546_``                 255.7 (322.3) / 484.1 / 605.0     123.8 / 82.7 / 59.2
-``_016529_``                 268.2 (309.0) / 470.9 / 581.7     81.7 / 53.2 / 36.9
-``_016518_``                 292.7 (337.0) / 495.0 / 606.6     76.8 / 49.6 / 34.3
-===========================  ================================  ==========================
-
-Hold is untimed where the net starts at a register of the register port's
-front end, whose paths into the core are bounded by maximum delays. The worst path
-through any tapped net's driver outside the change is the core reset's, at
-+317.2 ps (unchanged), and the block's worst setup path (+35.9 ps at SS) and
-hold path (+8.8 ps at FF) lie elsewhere. The two spare flops' QN nets keep
-19.8 and 22.9 ps of hold at FF into their chain successors. In shift mode the
-read data registers are not clocked and the new flops' paths keep more than
-5 ns of setup and the same hold as above.
-
-Release 1.3 is signed off by ``eco/ussela_pnt.toml`` with the block's
-locked limits. Its frozen table starts at the rebuilt release 1.2 database
-and keeps the base layers, the placement, the clock tree, the pins, their
-order, the outline and the ports. It keeps neither the logic nor the
-netlist, since the function changes. The equivalence check proves the ECO's
-netlist against the patched copy's synthesis, the RTL check against the
-patched RTL, and the bench runs on the patched RTL and on the ECO's
-netlist. The detailed router rewrites neighbouring wires and clock trunks,
-which the frozen clock tree item does not compare, so ``make signoff`` runs
-every own check of the block on the ECO's database and on views built from
-it. The spare check reads the connection list and allows a used spare
-exactly its listed connections, and a mask report gives per GDS layer the
-shapes that differ from the base and the nets whose wires changed, clock
-nets apart. It fails when a base layer, a placed cell or a cell's content
-differs.
+Release 1.3.1 is release 1.3's function on new base layers. Its RTL, model,
+bench and vectors are release 1.3's, and the flow builds them like any
+other netlist, so the event's gates and the two flops are ordinary
+synthesized logic and all 1,261 spare cells are free. The constraints give
+the SRAMs' hold checks the 10% derate that release 1.3 gave their setup
+checks alone (section Clock tree). The floorplan keeps release 1.2's die,
+core, rows and pins, so the block drops into the chip where release 1.3 sat.
+ID stays 0x504E5402, since software sees no change from revision 2.
 
 Verification
 ------------
@@ -1287,6 +1181,6 @@ release 1.1 is frozen at commit 40e2fe1, the last change to ``rtl/`` before
 its first build from an empty folder, ``release-c``. From then on an RTL change needs a reason
 from a report, a review finding or a failing test, and its commit message
 gives that reason. Release 1.2 adds spare cells to the layout alone and keeps
-the RTL of release 1.1. Release 1.3 changes the function through a patch on a
-copy of that RTL and a metal-only ECO (section Release 1.3), so the head's
-RTL stays frozen.
+the RTL of release 1.1. Release 1.3 changed the function through a patch on
+a copy of that RTL and a metal-only ECO (section Release 1.3), and release
+1.3.1 folds that patch into the head's RTL, which is frozen again there.

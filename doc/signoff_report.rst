@@ -13,14 +13,12 @@ flow's own reports, by the command below::
    python3 scripts/signoff_report.py --run NAME --commit SHA
 
 which writes the tables and the figures that the integration notes use. The
-run signed off release 1.3 with the ECO's configuration,
-``eco/ussela_pnt.toml``, on the ECO's database, run ``eco-13a`` (the
-connection list of release 1.3 applied to ``release-g``, release 1.2 rebuilt
-from an empty folder), and the flow's own reports that the tables read are
-those of the ECO's folder. The reports of release 1.0 (run ``release-1.0``
-on build ``release-b``), release 1.1 (run ``release-1.1d`` on build
-``release-d``) and release 1.2 (run ``release-1.2`` on build ``release-f``)
-stand at commits 6208c03, 89a84ea and f9ba0e3. The command
+run signed off release 1.3.1 with the block's configuration on build
+``release-h``, made from an empty folder. The reports of release 1.0 (run
+``release-1.0`` on build ``release-b``), release 1.1 (run ``release-1.1d`` on
+build ``release-d``), release 1.2 (run ``release-1.2`` on build
+``release-f``) and release 1.3 (run ``signoff-i`` on build ``eco-13a``)
+stand at commits 6208c03, 89a84ea, f9ba0e3 and b0d45a2. The command
 fails on a line of a report that it cannot parse and on a report that lacks a
 section. A figure that the run did not produce is written as "not reported",
 and the command then lists it and exits with an error unless
@@ -79,7 +77,13 @@ Setup and hold
 
 Sign-off times every mode at SS, TT and FF on its own extraction, with 5% OCV
 on cells and nets, 30 ps of setup and 8 ps of hold uncertainty, and 10% on
-the SRAM instances, whose Liberty is typical only.
+the SRAM instances' delays and 10% more on their setup and hold checks,
+because their Liberty is typical only. The tightest hold at an SRAM input is
++12.7 ps at FF, on the write data of ``u_layer1_buffer0``, by the project's
+SRAM window script on the same database and constraints. Its window, from
+each SRAM's read and input paths at SS and FF, runs from 20.5 to 177.9 ps
+ahead of the register mean at SS, and every SRAM clock lies inside its own
+range (15.7 to 36.2 ps ahead).
 
 .. include:: signoff_figures.rst
    :start-after: .. begin slack
@@ -210,39 +214,34 @@ removed.
    :end-before: .. end open_items
 
 The project's own read-back of the hand-off views is not a check of the
-command, so it is not in the table. On the ECO's views of ``eco-13a`` it
-passed at SS, TT and FF: the late and early Liberty views read no interface
-more than 0.4 ps better than the block in one instance.
+command, so it is not in the table. On the views of ``release-h`` it passed
+at SS, TT and FF: the late and early Liberty views read no interface more
+than 0.4 ps better than the block in one instance.
 
-The project's spare check is not a check of the command either. On the ECO's
-database it found the 1,261 spares of the scan stage in 97 clusters, the 16
-that release 1.3's connection list uses on exactly their listed connections,
-and every other spare unmoved, unresized, fixed and on its ties, clock, scan
+The project's spare check is not a check of the command either. On the
+final database it found the 1,261 spares of the scan stage in 97 clusters,
+none used, each unmoved, unresized, fixed and on its ties, clock, scan
 enable and chain. Every flop of the three regions lies within the reach of
-15 um of a spare of each kind, used spares included. It read an access point
-for the router at each of 4,074 spare pins.
+15 um of a spare of each kind. It read an access point for the router at
+each of 4,074 spare pins.
 
-===========  ========  ======  ====  ============  ===========================
-Region       Clusters  Spares  Left  Flops         Farthest flop from a spare
-                                     (by origin)   of any kind (um)
-===========  ========  ======  ====  ============  ===========================
-West         53        689     673   5,910         14.1
-Corner       8         104     104   609           13.0
-Middle band  36        468     468   2,817         13.5
-Channels     0         0       0     169           31.9, not held to the reach
-===========  ========  ======  ====  ============  ===========================
+===========  ========  ======  ============  ===========================
+Region       Clusters  Spares  Flops         Farthest flop from a spare
+                               (by origin)   of any kind (um)
+===========  ========  ======  ============  ===========================
+West         53        689     5,850         13.5
+Corner       8         104     635           13.0
+Middle band  36        468     2,835         13.4
+Channels     0         0       187           33.0, not held to the reach
+===========  ========  ======  ============  ===========================
 
-The project's mask report compared the ECO's GDS and DEF with release 1.2's
-rebuilt database: no base layer, placed cell or cell content changed, the
-masks of M1 to M6 and V1 to V5 changed, and the wires of 70 nets changed, 14
-of them clock nets.
-
-The project's clock report gives the slew at every pin of both trees. The
-SRAM clock gates' CLK pins read up to 82.4 ps at SS and 74.9 ps at TT, and
-the tree buffers' inputs up to 80.9 ps at SS, above the 80 ps at SS that the
-next base-layer release builds to (specification, section Clock-pin slew
+The project's clock report gives the slew at every pin of both trees. At SS
+the gate of ``u_layer1_buffer2``'s clock reads 159.6 ps at its output and the
+macro's clock pin 120.0 ps, and one upper tree net reads 104.7 ps at a tree
+buffer's input and 103.0 ps at the gate of ``u_layer1_buffer0``, above the
+80 ps at SS that release 1.4 builds to (specification, section Clock-pin slew
 beyond the registers). The command judges register clock pins alone, at
-42.5 ps at TT. This is open in release 1.3, whose base layers are frozen.
+41.0 ps at TT. This is open in release 1.3.1.
 
 The pending list gives each open item's figure and reason:
 
@@ -255,7 +254,8 @@ Known limits
 
 - The SRAM macros have typical Liberty only. Every path through them, the
   read buses into the lane and the write data from the writers, is timed with
-  that view and a 10% derate, so those slacks are estimates. Their power is
+  that view, 10% on the macros' delays and 10% more on their checks, so those
+  slacks are estimates. Their power is
   also an estimate.
 - DRC runs on |fig-drc-windows| of the die's windows, not on the whole die.
   The SRAMs are black boxes in DRC and LVS, taken as their LEF pins.

@@ -69,7 +69,8 @@ shift, FF               +4,863.4 / +13.3 ps      +4,863.3 / +13.3 ps
 
 The new endpoints keep at least +255.7 ps of setup at SS (read data bit 6,
 whose XOR2 and detour cost 66.6 ps) and +24.6 ps of hold at FF (the symbol
-15 flop). The specification's table gives every endpoint at every corner.
+15 flop). Section Connections and timing gives every endpoint at every
+corner.
 The detailed router walked the whole die for the 37 nets, as in the trial of
 release 1.2, and took 29 GB at eight threads.
 
@@ -93,6 +94,177 @@ cell_moved         [ERROR FLW-0133] the ECO changed cell u_registers.read_data\[
 
 The retry's second route was not run for real on a DRT-1231, which no ECO
 route has met.
+
+Connections and timing
+----------------------
+
+The connection list used 16 spares of four west clusters. The terms and the
+clusters that hold them are
+
+================  ==============  ===========  ================================================
+Term              Cluster         Cells        Connections
+================  ==============  ===========  ================================================
+Symbol 15         west 13         NOR3, INV,   NOR3 of the inverted tag symbol bits 27 to 29
+                                  NOR2, SDFH   (POSITION 16 to 18), inverted, NOR2 with bit 30
+                                               inverted, into the flop's D
+Host clear        west 13         NAND2, INV   The STATUS write strobe and write data bit 6
+Event             west 10         INV, NOR3    ``stream_first`` inverted, the slot start
+                                               strobe, the symbol 15 flop's QN
+Sticky bit        west 17         NOR2, OA21,  Hold term from the flop's QN and the clear,
+                                  SDFH         OR with the event, AND with the inverted core
+                                               reset, into D
+STATUS bit 6      west 17, 12     NOR3, XOR2   Address 0x002 decode (inverted), history_read
+                                               and the flop's QN into the NOR3. The XOR2 is cut
+                                               into read data bit 6 ahead of its register, since
+                                               every other source of that bit is 0 while STATUS
+                                               is selected
+ID bits 1:0       west 12         INV, AO21,   Address 0x000 decode (inverted): its inverse and
+                                  OA21         the inverse of history_read set bit 1 through the
+                                               AO21, and the OA21 clears bit 0
+================  ==============  ===========  ================================================
+
+Each used spare, with the nearest pin of the farthest existing net that it
+joins (Manhattan distance between cell centres on the final database of
+release 1.2), is
+
+==========================  =========  ===============================================  ========
+Spare                       Cell       Joins                                            Distance
+==========================  =========  ===============================================  ========
+``spare_west_13_nor3_0``    NOR3x2     Tag symbol bits 27 to 29                         7.8 um
+``spare_west_13_inv_0``     INVx2      The NOR3 (within the cluster)                    0.7 um
+``spare_west_13_nor2_0``    NOR2x2     Tag symbol bit 30                                2.2 um
+``spare_west_13_flop_0``    SDFHx2     The NOR2 (within the cluster)                    0.4 um
+``spare_west_13_nand2_0``   NAND2x2    STATUS write strobe, write data bit 6            13.2 um
+``spare_west_13_inv_1``     INVx2      The NAND2 (within the cluster)                   0.6 um
+``spare_west_10_inv_0``     INVx2      Slot start strobe                                13.1 um
+``spare_west_10_nor3_0``    NOR3x2     Start strobe, the symbol 15 flop in west 13      27.6 um
+``spare_west_17_nor2_0``    NOR2x2     Its flop, the clear from west 13                 16.3 um
+``spare_west_17_oa21_0``    OA21x2     Inverted core reset, the event from west 10      41.2 um
+``spare_west_17_flop_0``    SDFHx2     The OA21 (within the cluster)                    1.5 um
+``spare_west_17_nor3_0``    NOR3x2     Address 0x002 decode, ``history_read``           18.7 um
+``spare_west_12_xor2_0``    XOR2x2     Read data bit 6, the NOR3 in west 17             15.5 um
+``spare_west_12_inv_0``     INVx2      Address 0x000 decode                             1.6 um
+``spare_west_12_ao21_0``    AO21x2     Read data bit 1, inverted ``history_read``       8.7 um
+``spare_west_12_oa21_0``    OA21x2     Read data bit 0, ``history_read``                8.9 um
+==========================  =========  ===============================================  ========
+
+The fix takes 16 cells of four clusters, all in the west region: six of
+west 13, two of west 10 and four each of west 17 and west 12. The flop of
+west 13 holds ``symbol_fifteen`` and that of west 17 holds the bit itself,
+so its QN is the bit's inverse. Both flops keep their clock, scan enable and
+place in their chains, and their QN nets gain the new loads beside the next
+flop's scan input. The read data registers load only through the read clock
+gate, whose enable is the read strobe and which stays closed in reset, so a
+term added ahead of them acts only in the cycle of a load. The address
+decodes that the list taps cover all twelve address bits. The connection list
+names the nets of release 1.2's final netlist that it taps.
+It cuts three nets, read data bits 0, 1 and 6 ahead of their registers, and
+taps seventeen: the inverted tag symbol bits (``net8523``, ``_005713_``,
+``_005714_``, ``_000675_``), the inverted start and slot start strobes
+(``_000667_``, ``_000669_``), the STATUS write strobe (``_057852_``), write
+data bit 6 (``net6305``), the inverted core reset (``net7819``), the
+inverted decodes of addresses 0x002 and 0x000 (``_025449_``, ``_024801_``),
+``history_read`` and its inverse (``_024811_``, ``net8466``, ``net8520``),
+and the three read data nets (``_016546_``, ``_016529_``, ``_016518_``).
+The farthest tap lies 18.7 um from its spare (the 0x002 decode), the others
+within 13.2 um, and the longest new net, the event, runs 41 um from west 10
+to west 17. The reach of 15 um places the spares and does not bound a fix,
+whose paths are judged by their slack. The ECO's timing report gives the
+setup and hold through every rewired pin and through the driver of every
+tapped net in both modes at SS, TT and FF, before and after the change. On
+the ECO's database (run ``eco-13a``, functional mode, 5% OCV) the five
+endpoints of the change read:
+
+==============================  ==========================  ==========================
+Endpoint                        Setup at SS / TT / FF (ps)  Hold at SS / TT / FF (ps)
+==============================  ==========================  ==========================
+Symbol 15 flop, D               696.2 / 782.9 / 828.5       79.5 / 45.7 / 24.6
+Sticky bit flop, D              357.4 / 548.5 / 646.7       95.7 / 64.9 / 40.5
+Read data bit 6, D              255.7 / 484.1 / 605.0       88.2 / 59.9 / 45.8
+Read data bit 1, D              268.2 / 470.9 / 581.7       81.7 / 53.2 / 36.9
+Read data bit 0, D              292.7 / 495.0 / 606.6       76.8 / 49.6 / 34.3
+==============================  ==========================  ==========================
+
+Release 1.2 read 322.3, 309.0 and 337.0 ps of setup at SS on read data bits
+6, 1 and 0, so the XOR2 and its detour cost bit 6 66.6 ps. Through the driver
+of each tapped net, which covers its old loads and its new branch, the
+report reads (functional mode, release 1.2 in parentheses at SS):
+
+===========================  ================================  ==========================
+Tapped net                   Setup at SS / TT / FF (ps)        Hold at SS / TT / FF (ps)
+===========================  ================================  ==========================
+``net8523``                  561.7 (572.7) / 679.0 / 741.5     118.4 / 76.5 / 51.2
+``_005713_``                 594.4 (618.1) / 704.5 / 762.7     59.9 / 40.6 / 27.3
+``_005714_``                 584.0 (611.6) / 698.3 / 759.5     60.1 / 42.2 / 29.3
+``_000675_``                 634.4 (653.5) / 731.5 / 783.3     79.5 / 45.7 / 24.6
+``_000667_``                 737.8 (770.0) / 803.4 / 836.2     89.8 / 58.7 / 40.1
+``_000669_``                 521.2 (538.0) / 648.6 / 717.0     55.9 / 38.5 / 26.3
+``_057852_``                 422.0 (510.9) / 588.2 / 680.6     268.2 / 191.4 / 146.7
+``net6305``                  615.4 (642.3) / 736.5 / 799.4     untimed
+``net7819``                  317.2 (317.5) / 499.5 / 592.7     390.4 / 275.3 / 208.2
+``_025449_``                 388.1 (414.6) / 566.1 / 666.9     untimed
+``_024801_``                 395.2 (436.4) / 579.8 / 683.6     untimed
+``_024811_``                 323.6 (330.2) / 485.3 / 572.0     85.4 / 57.0 / 43.1
+``net8466``                  551.5 (561.2) / 673.8 / 736.0     152.3 / 101.3 / 73.5
+``net8520``                  517.8 (518.2) / 644.8 / 711.4     82.2 / 54.4 / 41.3
+``_016546_``                 255.7 (322.3) / 484.1 / 605.0     123.8 / 82.7 / 59.2
+``_016529_``                 268.2 (309.0) / 470.9 / 581.7     81.7 / 53.2 / 36.9
+``_016518_``                 292.7 (337.0) / 495.0 / 606.6     76.8 / 49.6 / 34.3
+===========================  ================================  ==========================
+
+Hold is untimed where the net starts at a register of the register port's
+front end, whose paths into the core are bounded by maximum delays. The worst path
+through any tapped net's driver outside the change is the core reset's, at
++317.2 ps (unchanged), and the block's worst setup path (+35.9 ps at SS) and
+hold path (+8.8 ps at FF) lie elsewhere. The two spare flops' QN nets keep
+19.8 and 22.9 ps of hold at FF into their chain successors. In shift mode the
+read data registers are not clocked and the new flops' paths keep more than
+5 ns of setup and the same hold as above.
+
+Masks and spares left
+---------------------
+
+Release 1.3 changes the masks of M1 to M6 and V1 to V5 and no other layer.
+The project's mask report compared its GDS and DEF with release 1.2's (run
+``signoff-i``): every base layer, every placed cell and every cell's content
+are unchanged, and the wires of 70 nets changed. Of these, 37 are the nets
+that the stage took up, 14 are clock nets whose wires the router rewrote
+beside them (the ``core_clk`` and ``reg_clk`` trunks among them), and 19 are
+other neighbours.
+
+=====  ===========  ========  =====================================
+Layer  Shapes       Shapes    Area added / removed (um2)
+       added        removed
+=====  ===========  ========  =====================================
+M1     151          139       0.060 / 0.055
+V1     151          139       0.049 / 0.045
+M2     1,233        1,066     3.137 / 2.868
+V2     581          479       0.188 / 0.155
+M3     1,328        1,028     6.721 / 6.088
+V3     218          128       0.094 / 0.055
+M4     449          246       4.590 / 2.142
+V4     56           16        0.032 / 0.009
+M5     89           28        3.712 / 1.573
+V5     2            1         0.002 / 0.001
+M6     4            2         0.154 / 0.047
+=====  ===========  ========  =====================================
+
+The fix used 16 of the 1,261 spares, all in the west. The spares left for
+later fixes, from the spare check of the same run, are
+
+===========  ======  ======  ======  ======  ======  ======  ======
+Region       Spares  INV     NAND2   NOR2    NOR3    AO21    OA21
+                     left    left    left    left    left    left
+===========  ======  ======  ======  ======  ======  ======  ======
+West         673     102     52      51      50      52      51
+Corner       104     16      8       8       8       8       8
+Middle band  468     72      36      36      36      36      36
+Total        1,245   190     96      95      94      96      95
+===========  ======  ======  ======  ======  ======  ======  ======
+
+with 95 spare flops and 97 or 96 of every other kind. Clusters west 10, 12,
+13 and 17 near the register file have lost the kinds that release 1.3
+used, so a later fix there takes those kinds from a neighbouring cluster.
 
 The new case on release 1.2
 ---------------------------
