@@ -35,6 +35,9 @@ release-e   58793d7  detailed   +35.1     0.0       +10.0 FF   0         0 (1)  
 release-f   f9df2f8  detailed   +34.6     0.0       +8.7 FF    0         0 (1)  27,336
 release-g   9ecde07  detailed   +34.6     0.0       +8.7 FF    0         0 (1)  27,336
 eco-13a     ab55222  metal ECO  +35.9     0.0       +8.8 FF    0         0 (1)  27,336
+release-g2  b0d45a2  detailed   +33.7     0.0       +7.2 FF    0         0 (1)
+derate-b    982a3e1  detailed   +33.7     0.0       +4.0 FF    (5)
+release-h   982a3e1  detailed   +38.4     0.0       +10.0 FF   0         0 (1)  27,289
 ==========  =======  =========  ========  ========  =========  ========  =====  ==========
 
 (1) Router markers. Sign-off's own DRC of the GDS is given in the record.
@@ -50,41 +53,49 @@ folder.
 (4) Stopped in the tree stage's hold repair with RSZ-3009, because the spare
 flops were dont_touch (record Spare cells on release 1.1's netlist).
 
+(5) The routed database of ``release-g2`` (ahead of its ECO stage) timed
+with the constraints of 982a3e1, whose SRAM hold checks carry their 10%
+derate. ``release-g2``'s row is the same database with its own constraints
+(``derate-a``).
+
 Sign-off runs on the routed block, with the slow-corner setup slack and the
 worst hold slack of any mode and corner as sign-off reads them:
 
-============  ========  =============  ==========  ==========  =======================================
-Run           Commit    Layout         Setup (ps)  Hold (ps)   Verdict
-============  ========  =============  ==========  ==========  =======================================
-signoff-a     38b70ac   route-h        +28.0       -49.7       FAIL: structure, routing, drc, lvs,
-                                                               slack, electrical
-signoff-b     bdf8efa   eco-i          +27.1       +10.0       OPEN: mutants (pending)
-signoff-c     56af34e   eco-i          +27.1       +10.0       OPEN: mutants (pending), record
-                                                               compared and passed
-signoff-d     d0e44e8   release-b      +53.5       +10.0       FAIL: faults, since the scan shift
-                                                               script had no model for two clock
-                                                               gate sizes; 28 other checks passed
-release-1.0   0808468   release-b      +53.5       +10.0       PASS, 31 passed (release run)
-signoff-e     6208c03   release-c      +52.8       +9.4        PASS, 30 passed, record written; own
-                                                               read-back failed (release 1.1 record)
-release-1.1   f788f43   release-c      +52.8       +9.4        PASS, 31 passed (release run)
-signoff-f     4744be5   release-d      +52.9       +9.8        PASS, 30 passed, record written; every
-                                                               own script passed (release 1.1 record)
-release-1.1d  ac75af1   release-d      +52.9       +9.8        PASS, 31 passed (release run)
-signoff-g     ab25756   release-e      +35.1       +10.0       FAIL: clocks, one spare flop's clock
-                                                               pin at 76.2 ps of slew at TT
-                                                               (release 1.2 record)
-signoff-h     cc15a1c   release-f      +34.6       +8.7        PASS, 30 passed, record written; every
-                                                               own script passed (release 1.2 record)
-release-1.2   f9ba0e3   release-f      +34.6       +8.7        PASS, 31 passed (release run)
-eco-trial-a   cc15a1c   ECO on         -12.6       +8.8        FAIL: slack and record; frozen
-                        release-f                              passed (Metal-only ECO trial)
-signoff-i     584eb40   release-g      +34.6       +8.7        PASS, 31 passed; every own script
-                                                               passed (release 1.2 rebuilt)
-signoff-i     584eb40   eco-13a        +35.9       +8.8        PASS, 31 passed, record written;
-                                                               every own script passed (release 1.3)
-release-1.3   c3945fd   eco-13a        +35.9       +8.8        PASS, 32 passed (release run)
-============  ========  =============  ==========  ==========  =======================================
+==============  ========  =============  ==========  ==========  =======================================
+Run             Commit    Layout         Setup (ps)  Hold (ps)   Verdict
+==============  ========  =============  ==========  ==========  =======================================
+signoff-a       38b70ac   route-h        +28.0       -49.7       FAIL: structure, routing, drc, lvs,
+                                                                 slack, electrical
+signoff-b       bdf8efa   eco-i          +27.1       +10.0       OPEN: mutants (pending)
+signoff-c       56af34e   eco-i          +27.1       +10.0       OPEN: mutants (pending), record
+                                                                 compared and passed
+signoff-d       d0e44e8   release-b      +53.5       +10.0       FAIL: faults, since the scan shift
+                                                                 script had no model for two clock
+                                                                 gate sizes; 28 other checks passed
+release-1.0     0808468   release-b      +53.5       +10.0       PASS, 31 passed (release run)
+signoff-e       6208c03   release-c      +52.8       +9.4        PASS, 30 passed, record written; own
+                                                                 read-back failed (release 1.1 record)
+release-1.1     f788f43   release-c      +52.8       +9.4        PASS, 31 passed (release run)
+signoff-f       4744be5   release-d      +52.9       +9.8        PASS, 30 passed, record written; every
+                                                                 own script passed (release 1.1 record)
+release-1.1d    ac75af1   release-d      +52.9       +9.8        PASS, 31 passed (release run)
+signoff-g       ab25756   release-e      +35.1       +10.0       FAIL: clocks, one spare flop's clock
+                                                                 pin at 76.2 ps of slew at TT
+                                                                 (release 1.2 record)
+signoff-h       cc15a1c   release-f      +34.6       +8.7        PASS, 30 passed, record written; every
+                                                                 own script passed (release 1.2 record)
+release-1.2     f9ba0e3   release-f      +34.6       +8.7        PASS, 31 passed (release run)
+eco-trial-a     cc15a1c   ECO on         -12.6       +8.8        FAIL: slack and record; frozen
+                          release-f                              passed (Metal-only ECO trial)
+signoff-i       584eb40   release-g      +34.6       +8.7        PASS, 31 passed; every own script
+                                                                 passed (release 1.2 rebuilt)
+signoff-i       584eb40   eco-13a        +35.9       +8.8        PASS, 31 passed, record written;
+                                                                 every own script passed (release 1.3)
+release-1.3     c3945fd   eco-13a        +35.9       +8.8        PASS, 32 passed (release run)
+signoff-j       89b8aa9   release-h      +38.4       +10.0       PASS, 29 passed, record written; every
+                                                                 own script passed (release 1.3.1)
+release-1.3.1   7bd1d64   release-h      +38.4       +10.0       PASS, 31 passed (release run)
+==============  ========  =============  ==========  ==========  =======================================
 
 Records:
 
@@ -117,4 +128,7 @@ Records:
 - Metal-only ECO trial (``eco-trial-a``)
 - Release 1.3, a functional metal-only ECO on release 1.2 (``release-g``,
   ``eco-13a``, ``signoff-i``, ``release-1.3``)
+- Release 1.3.1, the SRAMs' hold derate on new base layers
+  (``release-g2``, ``derate-a``, ``derate-b``, ``release-h``,
+  ``signoff-j``, ``release-1.3.1``)
 
