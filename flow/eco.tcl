@@ -191,46 +191,16 @@ if {$hold_worst >= 0.0 && $slew_violations == 0 && $scan_in_worst >= $scan_in_ho
   }
   puts "ECO nets: [dict size $nets], $touching of them on cells beside the ECO's"
   global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-
-  # Pins without access
-  # The router can stop on a pin of an untouched cell beside a new one that
-  # it finds without an access point (DRT-1231 on a flop's scan enable, run
-  # release-k). The wires of that cell's nets are taken up as well, and the
-  # route runs again.
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route \
-        -output_drc $reports/eco_drc.rpt \
-        -droute_end_iter 64 \
-        -verbose 1
-    } message]
-    set log [utl::teeStringEnd]
-    if {!$failed} break
-    if {$attempt >= 3 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $log match pin_owner]} {
-      error $message
-    }
-    set inst [$block findInst $pin_owner]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $pin_owner]]
-    }
-    if {$inst eq "NULL"} {
-      error "$message: no instance $pin_owner"
-    }
-    global_route -start_incremental
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        puts "route again without the wires of [$net getName]"
-      }
-    }
-    global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-  }
-  set markers [open $reports/route_markers.txt w]
-  puts $markers "router markers [detailed_route_num_drvs]"
-  close $markers
 }
 
+# The detailed route of the ECO runs in sessions of its own (eco_route.tcl),
+# which read this database and the list of nets that it routes.
+set listing [open $flow_dir/eco_nets.txt w]
+if {[info exists nets]} {
+  foreach name [lsort [dict keys $nets]] {
+    puts $listing $name
+  }
+}
+close $listing
 global_connect
-write_stage 6_eco
+write_stage 6_eco_global

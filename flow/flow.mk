@@ -64,7 +64,7 @@ $(eval $(call content_stamp,placed_report,$(FLOW_DIR)/placed.odb flow/report_pla
 $(eval $(call content_stamp,cts,$(FLOW_DIR)/placed.odb flow/cts.tcl flow/shift_hold.tcl $(FLOW_SETUP)))
 $(eval $(call content_stamp,global_route,$(FLOW_DIR)/5_cts.odb flow/global_route.tcl $(FLOW_SETUP)))
 $(eval $(call content_stamp,route,$(FLOW_DIR)/6_global_route.odb flow/route.tcl $(FLOW_SETUP),$(FLOW_ROUTE_WNS_LIMIT)))
-$(eval $(call content_stamp,eco,$(FLOW_DIR)/6_route.odb flow/route_parasitics.tcl flow/eco.tcl $(FLOW_SETUP)))
+$(eval $(call content_stamp,eco,$(FLOW_DIR)/6_route.odb flow/route_parasitics.tcl flow/eco.tcl flow/eco_route.tcl $(FLOW_SETUP)))
 $(eval $(call content_stamp,finish,$(FLOW_DIR)/6_eco.odb flow/finish.tcl flow/final_report.tcl flow/final_shift_report.tcl $(FLOW_SETUP),$(FLOW_ACCUMULATORS)))
 $(eval $(call content_stamp,views,$(FLOW_DIR)/6_final.odb flow/views.tcl $(FLOW_SETUP)))
 
@@ -144,7 +144,19 @@ eco: $(FLOW_DIR)/6_eco.odb
 $(FLOW_DIR)/6_eco.odb: $(FLOW_STAMPS)/eco.sum
 	$(call run_stage,route_parasitics,9_route_parasitics)
 	$(call run_stage,eco,9_eco)
+	@rm -f $(FLOW_DIR)/eco_retry_cells.txt
+	$(eco_route)
 	@cat $(FLOW_DIR)/reports/6_route_shift_timing.txt $(FLOW_DIR)/reports/route_markers.txt
+
+# The ECO's detailed route, in up to three sessions: exit code 2 asks for
+# another from the ECO's database (see eco_route.tcl).
+eco_route = @for attempt in 1 2 3; do echo "eco_route $$attempt"; \
+	FLOW_DIR=$(FLOW_DIR) FLOW_THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/eco_route.tcl > $(FLOW_LOGS)/9_eco_route_$$attempt.log 2>&1; \
+	status=$$?; [ $$status -eq 0 ] && break; \
+	tail -5 $(FLOW_LOGS)/9_eco_route_$$attempt.log; \
+	if [ $$status -ne 2 ] || [ $$attempt -eq 3 ]; then rm -f $@; exit 1; fi; \
+	done
 
 # Fill and the final database, then its extracted timing and picture
 $(FLOW_DIR)/6_final.odb: $(FLOW_STAMPS)/finish.sum
