@@ -78,7 +78,70 @@ foreach net [$block getNets] {
 }
 puts "registers on upper tree nets: [llength $upper_registers]"
 
-if {$hold_worst >= 0.0 && $slew_violations == 0 && $scan_in_worst >= $scan_in_hold && [llength $upper_registers] == 0} {
+# Slow leaves and far dummy loads
+# Release 1.2's routed tree, which release 1.3 kept, read at most 54.8 ps at
+# the inputs of the clock gates and 58.2 ps at the dummy loads at SS (run
+# release-g2, release 1.2 rebuilt up to its route stage). On the placement of
+# release 1.3.1 the tree builder hung sixteen ICGx4 gates on one leaf buffer
+# (38 by 37 um), whose far gates read 60.5 ps, and the tree stage's split
+# left a dummy load 66 um from its driver at 61.0 ps (run release-k). Here
+# a leaf net with a clock gate input above leaf_gate_slew gets a copy of its
+# buffer, fed from the same net, which takes the half of the loads on the
+# far side of the buffer along the net's longer extent, and a dummy load
+# above dummy_slew moves next to its net's driver. The SRAMs' own gates sit
+# on upper nets and are bounded by the tree stage.
+set leaf_gate_slew 54.8
+set dummy_slew 58.2
+
+proc pin_slew {iterm} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  return [get_property $pin slew_max]
+}
+
+proc drives_macro {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach load [$net getITerms] {
+    if {[[[$load getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set slow_leaves {}
+set far_dummies {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} continue
+  set gate_worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[string match ICG* $master_name] && ![drives_macro [$inst findITerm GCLK]]} {
+      set slew [pin_slew $iterm]
+      if {$slew > $gate_worst} {
+        set gate_worst $slew
+      }
+    } elseif {[string match clkload* [$inst getName]] && [$inst findITerm Y] ne "NULL" && [[$inst findITerm Y] getNet] eq "NULL"} {
+      set slew [pin_slew $iterm]
+      if {$slew > $dummy_slew} {
+        lappend far_dummies $iterm
+        puts [format "dummy load %s reads %.1f ps on %s" [$inst getName] $slew [$net getName]]
+      }
+    }
+  }
+  if {$gate_worst > $leaf_gate_slew} {
+    lappend slow_leaves $net
+    puts [format "leaf net %s reads %.1f ps at a clock gate" [$net getName] $gate_worst]
+  }
+}
+
+if {$hold_worst >= 0.0 && $slew_violations == 0 && $scan_in_worst >= $scan_in_hold && [llength $upper_registers] == 0 &&
+    [llength $slow_leaves] == 0 && [llength $far_dummies] == 0} {
   puts "no ECO needed"
 } else {
   # Repair
@@ -112,6 +175,63 @@ if {$hold_worst >= 0.0 && $slew_violations == 0 && $scan_in_worst >= $scan_in_ho
     puts "[[$iterm getInst] getName] takes clock_sink_buffer_$index on [$net getName]"
     incr index
   }
+
+  # Copies of slow leaf buffers, and dummy loads moved. The leaf nets lose
+  # pins without a new cell on them, and the dummy loads move without a new
+  # master, so both are listed for the reroute and the legalisation below.
+  set moved {}
+  set rerouted {}
+  set index 0
+  foreach net $slow_leaves {
+    set driver [[$net getFirstOutput] getInst]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list $iterm $x $y]
+      }
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set loads [lsort -integer -index $axis $loads]
+    set half [expr {[llength $loads] / 2}]
+    set near [lrange $loads 0 [expr {$half - 1}]]
+    set far [lrange $loads $half end]
+    set driver_at [lindex [$driver getLocation] [expr {$axis - 1}]]
+    set middle [expr {([lindex $near end $axis] + [lindex $far 0 $axis]) / 2.0}]
+    if {$driver_at >= $middle} {
+      set far $near
+    }
+    set xs [lmap load $far {lindex $load 1}]
+    set ys [lmap load $far {lindex $load 2}]
+    set copy [odb::dbInst_create $block [$driver getMaster] "clock_leaf_copy_$index"]
+    set copy_net [odb::dbNet_create $block "clock_leaf_net_$index"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach load $far {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setLocation [expr {round(([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0)}] \
+      [expr {round(([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2.0)}]
+    $copy setPlacementStatus PLACED
+    lappend rerouted $net
+    puts "clock_leaf_copy_$index takes [llength $far] of [llength $loads] pins of [$net getName]"
+    incr index
+  }
+  foreach iterm $far_dummies {
+    set inst [$iterm getInst]
+    set net [$iterm getNet]
+    $inst setLocation {*}[[[$net getFirstOutput] getInst] getLocation]
+    $inst setPlacementStatus PLACED
+    lappend moved [$inst getName]
+    lappend rerouted $net
+    puts "[$inst getName] moves next to the driver of [$net getName]"
+  }
   global_connect
   repair_design -slew_margin 5 -cap_margin 5
   # The scan inputs' minimum delay is lowered by the hold that they must keep
@@ -132,7 +252,7 @@ if {$hold_worst >= 0.0 && $slew_violations == 0 && $scan_in_worst >= $scan_in_ho
   set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName] || $name in $moved} {
       lappend changed $inst
     } elseif {![$inst isFixed]} {
       $inst setPlacementStatus LOCKED
@@ -160,6 +280,9 @@ if {$hold_worst >= 0.0 && $slew_violations == 0 && $scan_in_worst >= $scan_in_ho
         dict set nets [$net getName] $net
       }
     }
+  }
+  foreach net $rerouted {
+    dict set nets [$net getName] $net
   }
   # A new cell can take the only access to a pin of the cell beside it, and
   # the router then stopped in its third pass with DRT-1231 on a flop's scan
