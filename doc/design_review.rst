@@ -521,7 +521,7 @@ fixes.
        netlist are the copy's. The rebuilt base is held to a committed
        checksum of release 1.2's final DEF, built at eight threads. The head
        carries release 1.3's function in its own sources and builds it as a
-       new layout, release 1.3.1.
+       new layout, release 1.3.2 (release 1.3.1 at commit 7bd1d64).
      - At commit b0d45a2: the base check in ``make signoff`` and its
        planted fault ``base_cell_moved``, and ``equiv`` and ``rtl`` of the
        ECO's sign-off against the patched copy. The head's make runs no

@@ -272,7 +272,7 @@ Total        97        1,261   9,507
 ===========  ========  ======  =================  ====================
 
 The figures are those of the spare check on the final database of run
-``release-h`` (in ``signoff-j``), whose spares are 1.9% of its 67,644 placed
+``release-l`` (in ``signoff-k``), whose spares are 1.9% of its 67,580 placed
 cells. Flops in the channels are reported but not held to the reach. No
 spare is used.
 
@@ -319,19 +319,22 @@ For example, a spare buffer is put ahead of two loads of net ``n1`` by
 
 Release 1.3 was such a fix on release 1.2. It rewired 16 spares of four west
 clusters and changed the masks of M1 to M6 and V1 to V5 alone (run record
-Release 1.3). Release 1.3.1 carries release 1.3's function in its RTL and is
-a new layout, so every mask differs from release 1.3's, and all 1,261 spares
-are free again. The stage's scripts and release 1.3's connection list stay
+Release 1.3). Releases 1.3.1 and 1.3.2 carry release 1.3's function in
+their RTL and are new layouts, so every mask differs from release 1.3's, and
+all 1,261 spares are free again. The stage's scripts and release 1.3's connection list stay
 in the tree for rebuilding release 1.3, but the head's make does not run
 them (section Rebuilding the releases).
 
 Rebuilding the releases
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The head builds release 1.3.1. In a fresh checkout with an empty ``build/``,
-``make -j4 THREADS=8 handoff`` builds its database and views, and ``make
-THREADS=8 signoff`` signs it off with every own check beside it (runs
-``release-h`` and ``signoff-j``). The synthesis stamp holds the thread count
+The head builds release 1.3.2: ``make -j4 THREADS=8 handoff`` builds its
+database and views, and ``make THREADS=8 signoff`` signs it off with every
+own check beside it (runs ``release-l`` and ``signoff-k``). That
+build reused the stages of runs ``release-h`` and ``release-k`` whose inputs
+were unchanged (README, section Status).
+Release 1.3.1 is built the same way at commit 7bd1d64 (runs ``release-h``
+and ``signoff-j``). The synthesis stamp holds the thread count
 and the checkout's absolute path, so a build repeats exactly only at eight
 threads, and a build made in one checkout synthesizes again when used from
 another. Releases 1.2 and 1.3 are built together at commit b0d45a2 by the
@@ -414,10 +417,10 @@ The register port and its registers are given in the interface
 specification, sections Register handshake, Registers, Tap history and
 Concurrent requests. The host must reset its register master with
 ``reg_rst_n`` (section Resets above). Release 1.3 changed two registers,
-which release 1.3.1 keeps.
+which releases 1.3.1 and 1.3.2 keep.
 
 ==========  =======  ==============================  ==============================
-Register    Address  Releases 1.0 to 1.2             Releases 1.3 and 1.3.1
+Register    Address  Releases 1.0 to 1.2             Releases 1.3 to 1.3.2
 ==========  =======  ==============================  ==============================
 ID          0x000    0x504E5401                      0x504E5402, bits 7:0 are the
                                                      revision

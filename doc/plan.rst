@@ -645,12 +645,14 @@ earlier pin. From the worst slack of the read data into the lane and the tap
 store's readers and of the address, data and enables into each macro, at SS
 and at FF with the macros' 10% derates on their delays and on their setup
 and hold checks, each SRAM has a range of offsets in which every one of these
-paths still passes. In release 1.3.1 (run ``signoff-j``, commit 89b8aa9) the
-window common to all seven runs from 20.5 to 177.9 ps ahead at SS, bounded
-late by input hold at FF (14.5 ps of slack at the write data of the tap
-store) and early by the tap store's read hold (136.4 ps at SS). The tightest
-input hold at FF is 12.7 ps, at the write data of ``u_layer1_buffer0``, and
-every SRAM clock lies inside its own range, 15.7 to 36.2 ps ahead at SS.
+paths still passes. In release 1.3.2 (run ``signoff-k``, commit 03281a6) the
+window common to all seven runs from 20.7 to 188.4 ps ahead at SS, bounded
+late by input hold at FF (11.9 ps of slack at the chip enable of
+``u_layer1_buffer0``) and early by the tap store's read hold (152.1 ps at
+SS). The tightest input hold at FF is 5.9 ps, at the write data of
+``u_layer0_buffer0``, whose own range starts at 12.5 ps ahead, and every
+SRAM clock lies inside its own range, 18.1 to 32.1 ps ahead at SS (release
+1.3.1: window 20.5 to 177.9 ps, tightest input hold 12.7 ps).
 Release 1.0 (run ``window-a``), timed without the hold checks' derate, gave
 16.2 to 170.1 ps. The skew
 limit of 80 ps over every sink, SRAM pins included, bounds the early side
@@ -683,27 +685,41 @@ slower at SS than at TT (57.3 against 42.8 ps in release 1.2), so 60 ps at
 TT corresponds to 80 ps at SS. Release 1.4, the planned base-layer respin,
 builds both trees to 80 ps at SS at every pin.
 
-The pins above 80 ps in releases 1.3 and 1.3.1 were made after the tree
-builder, by the taps of the SRAM gates and by nets that the count-based split
-left long. Release 1.3.1 reads, at SS in both modes (run ``signoff-j``, the
-clock report run again with the limit):
+Slew above 80 ps comes after the tree builder, from the taps of the SRAM
+gates and from nets that a split by count leaves long. The tree stage
+bounds both on placement estimates (section Clock tree). The ECO stage then
+gives a leaf net whose clock gate inputs read above 54.8 ps at SS on the
+extracted block a copy of its buffer for the far half of its loads, and
+moves a dummy load that reads above 58.2 ps next to its net's driver:
+release 1.2's routed tree, which release 1.3 kept, read at most those
+figures for the two kinds (run ``release-g2``, release 1.2 rebuilt up to its
+route stage). Release 1.3.2 reads, at SS in both modes (run ``signoff-k`` on
+build ``release-l``):
 
-=====================================  ===========  ===========  =========================================
-Kind                                   1.3 (ps)     1.3.1 (ps)   Worst pin in 1.3.1
-=====================================  ===========  ===========  =========================================
-SRAM clock gate GCLK                   at most 80   159.6        ``u_layer1_buffer2.u_clock_gate.u_cell``
-SRAM clock pin                         at most 80   120.0        ``u_layer1_buffer2.u_macro``
-Tree buffer input                      80.9         104.7        ``clkbuf_leaf_11_core_clk``
-SRAM clock gate CLK                    82.4         103.0        ``u_layer1_buffer0.u_clock_gate.u_cell``
-Register CLK                           60.6         58.6         ``u_engine.divider.exponent_stage[6][3]``
-=====================================  ===========  ===========  =========================================
+=====================================  ===========  ===========  ===========  ===========
+Kind, at SS (ps)                       1.3          release-g2   1.3.1        1.3.2
+=====================================  ===========  ===========  ===========  ===========
+Clock mux input                                     29.4         29.2         29.5
+Clock mux output                                    38.6         38.5         38.2
+Tree buffer input                      80.9         82.8         104.7        71.1
+Tree buffer output                                  57.3         47.2         44.3
+Inverter (dummy load) input                         58.2         47.9         53.3
+Clock gate CLK                                      54.8         61.1         52.1
+Clock gate GCLK                                     59.6         57.7         57.0
+SRAM clock gate CLK                    82.4         82.4         103.0        60.7
+SRAM clock gate GCLK                   at most 80   72.0         159.6        71.1
+Lockup latch CLK                                    34.0         18.7         18.6
+Register CLK                           60.6         79.4         58.6         57.9
+SRAM clock pin                         at most 80   54.6         120.0        54.0
+=====================================  ===========  ===========  ===========  ===========
 
-so it fails the report with eight pins over in each mode. The tree stage
-now bounds both causes on placement estimates (section Clock tree). Its
-first layout on release 1.3.1's placement (run ``release-k``) reads at most
-71.7 ps at every tree pin at SS once routed and extracted, but its ECO
-stage's route left 32 spacing markers, so it is not signed off. Until a
-layout with the bound is signed off, this is an open item.
+The column 1.3 holds the figures that release 1.3's records give. Release
+1.2's ECO stage took the register at 79.4 ps (a spare flop on an upper net)
+onto a buffer of its own. Every pin of release 1.3.2's trees reads at most
+71.1 ps at SS, and every kind at most what release 1.3's records or
+``release-g2`` give, except the clock mux input, whose 29.5 ps is 0.1 ps
+above ``release-g2``'s 29.4 ps; release 1.3's records hold no figure for
+that kind, and release 1.3's database was not rebuilt to read it.
 
 Power grid
 ----------
@@ -1154,6 +1170,15 @@ the SRAMs' hold checks the 10% derate that release 1.3 gave their setup
 checks alone (section Clock tree). The floorplan keeps release 1.2's die,
 core, rows and pins, so the block drops into the chip where release 1.3 sat.
 ID stays 0x504E5402, since software sees no change from revision 2.
+
+Release 1.3.2
+~~~~~~~~~~~~~
+
+Release 1.3.2 is release 1.3.1's RTL and constraints on a layout whose
+clock trees keep every pin within release 1.3's slew (section Clock-pin
+slew beyond the registers). It keeps release 1.3.1's netlist and placement;
+the tree stage, the routes and the ECO stage are new. Its LEF equals release
+1.3.1's, and ID stays 0x504E5402.
 
 Verification
 ------------

@@ -13,12 +13,15 @@ flow's own reports, by the command below::
    python3 scripts/signoff_report.py --run NAME --commit SHA
 
 which writes the tables and the figures that the integration notes use. The
-run signed off release 1.3.1 with the block's configuration on build
-``release-h``, made from an empty folder. The reports of release 1.0 (run
+run signed off release 1.3.2 with the block's configuration on build
+``release-l``, whose stages up to placement were built from an empty folder
+in run ``release-h`` and whose tree and routes are those of run
+``release-k`` (README, Status). The reports of release 1.0 (run
 ``release-1.0`` on build ``release-b``), release 1.1 (run ``release-1.1d`` on
 build ``release-d``), release 1.2 (run ``release-1.2`` on build
-``release-f``) and release 1.3 (run ``signoff-i`` on build ``eco-13a``)
-stand at commits 6208c03, 89a84ea, f9ba0e3 and b0d45a2. The command
+``release-f``), release 1.3 (run ``signoff-i`` on build ``eco-13a``) and
+release 1.3.1 (run ``signoff-j`` on build ``release-h``) stand at commits
+6208c03, 89a84ea, f9ba0e3, b0d45a2 and 7bd1d64. The command
 fails on a line of a report that it cannot parse and on a report that lacks a
 section. A figure that the run did not produce is written as "not reported",
 and the command then lists it and exits with an error unless
@@ -137,10 +140,15 @@ clock-path slew limit of their own.
 The project's clock report reads every pin of both trees by kind, in both
 modes at SS, TT and FF, and fails where a pin reads above 82.4 ps at SS,
 release 1.3's worst (specification, section Clock-pin slew beyond the
-registers). It gained that limit after this run. Run again on this run's
-routed block with the limit, it fails in both modes with eight pins over,
-the worst 159.6 ps at the output of ``u_layer1_buffer2``'s SRAM clock gate,
-so release 1.3.1 misses it (README, Status).
+registers). In this run it passes in both modes:
+
+.. include:: signoff_figures.rst
+   :start-after: .. begin clock_tree_slew
+   :end-before: .. end clock_tree_slew
+
+On release 1.3.1's routed block (run ``signoff-j``) the same report fails
+in both modes with eight pins over, the worst 159.6 ps at the output of
+``u_layer1_buffer2``'s SRAM clock gate.
 
 Power and workload
 ------------------
@@ -224,7 +232,7 @@ removed.
    :end-before: .. end open_items
 
 The project's own read-back of the hand-off views is not a check of the
-command, so it is not in the table. On the views of ``release-h`` it passed
+command, so it is not in the table. On the views of ``release-l`` it passed
 at SS, TT and FF: the late and early Liberty views read no interface more
 than 0.4 ps better than the block in one instance.
 
@@ -246,7 +254,7 @@ Channels     0         0       187           33.0, not held to the reach
 ===========  ========  ======  ============  ===========================
 
 The project's clock report holds every pin of both trees to 82.4 ps at SS
-(section Clock slew), which release 1.3.1 misses at eight pins in each mode.
+(section Clock slew); in this run every pin reads at most 71.1 ps.
 
 The pending list gives each open item's figure and reason:
 

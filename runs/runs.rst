@@ -42,6 +42,7 @@ slew-a      (none)   tree       +38.1     0.0       +5.7 FF
 release-i   640682f  tree       (6)
 release-j   175a991  tree       (6)
 release-k   efee8e9  global     +9.9      0.0       +14.6 FF   0         (7)
+release-l   8ab0b04  detailed   +30.6     0.0       +5.9 FF    0         0 (8)  27,284
 ==========  =======  =========  ========  ========  =========  ========  =====  ==========
 
 (1) Router markers. Sign-off's own DRC of the GDS is given in the record.
@@ -69,6 +70,11 @@ Clock-tree slew bound in the tree stage).
 (7) Detailed routing ended with no router marker. The ECO stage's detailed
 route stopped twice with DRT-1231, and its third route ended with 32 markers
 (same record), so the final database is not clean.
+
+(8) Router markers of the ECO stage's route, on ``release-k``'s routed
+database; the flow's final report. A first start at 4e08ad7 was stopped by
+hand in its first ECO route session (record Clock-tree slew bound in the
+tree stage).
 
 Sign-off runs on the routed block, with the slow-corner setup slack and the
 worst hold slack of any mode and corner as sign-off reads them:
@@ -107,6 +113,9 @@ release-1.3     c3945fd   eco-13a        +35.9       +8.8        PASS, 32 passed
 signoff-j       89b8aa9   release-h      +38.4       +10.0       PASS, 29 passed, record written; every
                                                                  own script passed (release 1.3.1)
 release-1.3.1   7bd1d64   release-h      +38.4       +10.0       PASS, 31 passed (release run)
+signoff-k       03281a6   release-l      +30.6       +2.8        PASS, 30 passed, record written; every
+                                                                 own script passed (release 1.3.2)
+release-1.3.2   e05b45c   release-l      +30.6       +2.8        PASS, 31 passed (release run)
 ==============  ========  =============  ==========  ==========  =======================================
 
 Records:
@@ -143,6 +152,6 @@ Records:
 - Release 1.3.1, the SRAMs' hold derate on new base layers
   (``release-g2``, ``derate-a``, ``derate-b``, ``release-h``,
   ``signoff-j``, ``release-1.3.1``)
-- Clock-tree slew bound in the tree stage (``slew-a``, ``release-i`` to
-  ``release-k``)
+- Clock-tree slew bound in the tree stage, and release 1.3.2 (``slew-a``,
+  ``release-i`` to ``release-l``, ``signoff-k``, ``release-1.3.2``)
 
