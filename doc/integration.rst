@@ -330,9 +330,11 @@ Rebuilding the releases
 
 The head builds release 1.3.2: ``make -j4 THREADS=8 handoff`` builds its
 database and views, and ``make THREADS=8 signoff`` signs it off with every
-own check beside it (runs ``release-l`` and ``signoff-k``). That
-build reused the stages of runs ``release-h`` and ``release-k`` whose inputs
-were unchanged (README, section Status).
+own check beside it (runs ``release-l`` and ``signoff-k``). That build
+reused the stages of runs ``release-h`` and ``release-k`` whose inputs were
+unchanged; the same commands in a fresh checkout with an empty ``build/`` at
+commit e05b45c (run ``rebuild-a``) gave a byte-equal final database, DEF,
+LEF, netlist and Liberty.
 Release 1.3.1 is built the same way at commit 7bd1d64 (runs ``release-h``
 and ``signoff-j``). The synthesis stamp holds the thread count
 and the checkout's absolute path, so a build repeats exactly only at eight

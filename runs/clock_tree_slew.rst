@@ -280,10 +280,25 @@ e05b45c, where the record of ``signoff-k`` is committed, read SIGNOFF PASS
 ussela_pnt: 31 passed; not applicable: frozen, antenna, levels (39
 minutes).
 
+Rebuild from an empty folder
+----------------------------
+
+``rebuild-a``: a fresh clone at e05b45c with an empty build folder, ``make
+-j4 THREADS=8 handoff`` (2 hours 24 minutes to the views, with the release
+run, the CI run and other jobs beside it). Its synthesized netlist differs
+from ``release-h``'s in the source paths of its attributes alone, and its
+floorplan, placement, tree, global route, detailed route, ECO, final
+database and DEF are byte for byte those of ``release-l``, as are the hand-off
+LEF, netlist and SS Liberty; the GDS and the SPEF differ in their dates. Its
+ECO route stopped in its first session with DRT-1231 on the same flop and
+ended clean in its second, as in ``release-l``. ``signoff-l``: ``make
+THREADS=8 signoff`` in that clone read SIGNOFF PASS ussela_pnt: 31 passed;
+not applicable: frozen, antenna, levels (the record compared with
+``signoff-k``'s and passed), with every own script passing (37 minutes).
+
 What was not run
 ----------------
 
 - The tree stage with the bound on any other placement.
-- A build of release 1.3.2 from an empty folder to the end.
 - Release 1.3's own database, to read its clock mux input.
 - A second round of the ECO stage on its own extracted result.

@@ -43,6 +43,7 @@ release-i   640682f  tree       (6)
 release-j   175a991  tree       (6)
 release-k   efee8e9  global     +9.9      0.0       +14.6 FF   0         (7)
 release-l   8ab0b04  detailed   +30.6     0.0       +5.9 FF    0         0 (8)  27,284
+rebuild-a   e05b45c  detailed   +30.6     0.0       +5.9 FF    0         0 (9)  27,284
 ==========  =======  =========  ========  ========  =========  ========  =====  ==========
 
 (1) Router markers. Sign-off's own DRC of the GDS is given in the record.
@@ -75,6 +76,9 @@ route stopped twice with DRT-1231, and its third route ended with 32 markers
 database; the flow's final report. A first start at 4e08ad7 was stopped by
 hand in its first ECO route session (record Clock-tree slew bound in the
 tree stage).
+
+(9) From an empty folder in a fresh clone; every database from the
+floorplan on is byte for byte that of ``release-l``.
 
 Sign-off runs on the routed block, with the slow-corner setup slack and the
 worst hold slack of any mode and corner as sign-off reads them:
@@ -116,6 +120,8 @@ release-1.3.1   7bd1d64   release-h      +38.4       +10.0       PASS, 31 passed
 signoff-k       03281a6   release-l      +30.6       +2.8        PASS, 30 passed, record written; every
                                                                  own script passed (release 1.3.2)
 release-1.3.2   e05b45c   release-l      +30.6       +2.8        PASS, 31 passed (release run)
+signoff-l       e05b45c   rebuild-a      +30.6       +2.8        PASS, 31 passed, record compared; every
+                                                                 own script passed (release 1.3.2 rebuilt)
 ==============  ========  =============  ==========  ==========  =======================================
 
 Records:
@@ -153,5 +159,6 @@ Records:
   (``release-g2``, ``derate-a``, ``derate-b``, ``release-h``,
   ``signoff-j``, ``release-1.3.1``)
 - Clock-tree slew bound in the tree stage, and release 1.3.2 (``slew-a``,
-  ``release-i`` to ``release-l``, ``signoff-k``, ``release-1.3.2``)
+  ``release-i`` to ``release-l``, ``signoff-k``, ``release-1.3.2``,
+  ``rebuild-a``, ``signoff-l``)
 

@@ -13,13 +13,14 @@ store.
 Release 1.3.2 is the signed-off release. It carries release 1.3's function
 (STATUS bit 6 `history_overrun` and ID 0x504E5402) and release 1.3.1's
 constraints, which give the SRAMs' hold checks a 10% derate, on new base
-layers whose clock trees keep every pin within release 1.3's slew. Its die, core, rows and pins are those of releases 1.2 to 1.3.1, and
-its LEF equals theirs, so it drops into the chip where release 1.3 sat. ID
-is unchanged, since software sees no change. The table gives each target of
-the specification with the figures of release 1.3.2 (`signoff-k` on build
-`release-l`, commit 03281a6) and of release 1.3.1, and the check that
-measured them. The run records of both releases give every figure per mode
-and corner.
+layers whose clock trees keep every pin within release 1.3's worst slew. Its
+die, core, rows and pins are those of releases 1.2 to 1.3.1, and its LEF
+equals release 1.3.1's, which equals theirs but for the header, so it drops
+into the chip where release 1.3 sat. ID is unchanged, since software sees no
+change. The table gives each target of the specification with the figures of
+release 1.3.2 (`signoff-k` on build `release-l`, commit 03281a6) and of
+release 1.3.1, and the check that measured them. The run records of both
+releases give every figure per mode and corner.
 
 | Target | Limit | release-l (1.3.2) | release-h (1.3.1) | Check |
 |---|---|---|---|---|
@@ -62,9 +63,11 @@ SIGNOFF_FLAGS=--record` in that clone at commit 03281a6 (`signoff-k`, 35
 minutes) read SIGNOFF PASS ussela_pnt: 30 passed; not applicable: frozen,
 antenna, levels, record, with every project script passing. The release run
 (`release-1.3.2`, commit e05b45c, 39 minutes) read SIGNOFF PASS ussela_pnt:
-31 passed; not applicable: frozen, antenna, levels. Figures that rest on the
-SRAMs' typical-only Liberty are estimates, and DRC runs on a sample of the
-die's windows, as the sign-off report states.
+31 passed; not applicable: frozen, antenna, levels. The same commands in a
+fresh checkout with an empty build folder at commit e05b45c (`rebuild-a`)
+gave the same database (section Releases). Figures that rest on the SRAMs'
+typical-only Liberty are estimates, and DRC runs on a sample of the die's
+windows, as the sign-off report states.
 
 The project's clock report in `make signoff` fails where any pin of either
 clock tree reads above 82.4 ps at SS in either mode; on release 1.3.1's
@@ -135,11 +138,14 @@ the tree for that commit; the head's make and CI do not run them. Release
 `build/`, `make -j4 THREADS=8 handoff` and then `make THREADS=8 signoff`,
 the commands of runs `release-h` and `signoff-j` (about 2 hours 30 minutes
 to the views with another build beside it, and 47 minutes of sign-off).
-Release 1.3.2 was built by `make -j4 THREADS=8 handoff` and signed off by
-`make THREADS=8 signoff` in the checkout whose build folder held the stages
-of `release-h` and `release-k` (section Status); the same two commands in a
-fresh checkout with an empty `build/` at commit e05b45c have not been run to
-the end. The thread count and the checkout's absolute path are part of the
+Release 1.3.2 is rebuilt at commit e05b45c by the same two commands in a
+fresh checkout with an empty `build/`: in run `rebuild-a` they gave a final
+database, DEF, LEF, netlist and Liberty byte for byte equal to those of
+`release-l` (the GDS and the SPEF differ in their dates alone) in 2 hours 24
+minutes to the views, with other jobs beside it, and `make THREADS=8
+signoff` there (`signoff-l`) read SIGNOFF PASS ussela_pnt: 31 passed; not
+applicable: frozen, antenna, levels, with every project script passing (37
+minutes). The thread count and the checkout's absolute path are part of the
 synthesis stamp, so a build repeats exactly only at the thread count it was
 made with, and a build used from another checkout synthesizes again.
 Sign-off holds the committed views in `handoff/` to the rebuilt ones, and
